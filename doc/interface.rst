@@ -1,0 +1,306 @@
+==========================================
+Warta-ME motion estimation engine: interface
+==========================================
+
+1. Overview
+===========
+
+The engine ``vp8_me`` receives a reference window and one current 16x16
+luma macroblock at a time on two valid-only streams, and returns, a fixed
+number of cycles later, the chosen motion vectors, split mode and costs on a
+third stream. An APB3 slave on its own clock sets the frame geometry and the
+rate weight and starts each frame. All stream ports are on ``clk``, and the
+register ports are on ``pclk``.
+
+The sizing parameter ``SAD_CANDIDATES`` (written N below) sets the number of
+candidates that the SAD array evaluates per cycle. It changes only the
+initiation interval, never the results.
+
+2. Ports
+========
+
+Every data port is registered at the boundary. The following table lists the
+ports.
+
+============== ===== ===== ===== ======= ===============================================
+Port           Dir   Width Edge  Clock   Function
+============== ===== ===== ===== ======= ===============================================
+clk            in    1     south         Core clock, 137.5 MHz
+rst_n          in    1     south         Core reset, active low, asynchronous assertion
+pclk           in    1     south         APB clock, 50 MHz, asynchronous to clk
+presetn        in    1     south         APB reset, active low, asynchronous assertion
+ref_valid      in    1     west  clk     Reference beat valid
+ref_data       in    64    west  clk     Reference beat, eight samples
+cur_valid      in    1     west  clk     Current beat valid
+cur_data       in    64    west  clk     Current beat, eight samples
+res_valid      out   1     east  clk     Result beat valid
+res_data       out   64    east  clk     Result beat
+apb_psel       in    1     south pclk    APB3 select
+apb_penable    in    1     south pclk    APB3 enable
+apb_pwrite     in    1     south pclk    APB3 write
+apb_paddr      in    12    south pclk    APB3 byte address
+apb_pwdata     in    32    south pclk    APB3 write data
+apb_prdata     out   32    south pclk    APB3 read data
+apb_pready     out   1     south pclk    APB3 ready
+apb_pslverr    out   1     south pclk    APB3 slave error
+scan_en        in    1     south         Scan shift enable
+scan_mode      in    1     south         Scan test mode
+scan_in        in    8     south         Scan chain inputs (chains 0 to 6 on clk, 7 on pclk)
+scan_out       out   8     south         Scan chain outputs
+============== ===== ===== ===== ======= ===============================================
+
+In functional use ``scan_en`` and ``scan_mode`` must be held low.
+
+3. Samples and beats
+====================
+
+A sample is an unsigned 8-bit luma value. A beat carries eight horizontally
+adjacent samples of one row, with the leftmost sample in bits 7:0 and sample
+j in bits 8j+7:8j.
+
+Frame coordinates count samples from the top-left sample of the frame. The
+frame is ``width_mb`` macroblocks wide and ``height_mb`` macroblocks high
+(register FRAME_SIZE). Macroblock (mx, my) covers columns 16mx to 16mx+15 and
+rows 16my to 16my+15. Macroblocks are processed in raster order.
+
+4. Reference stream
+===================
+
+4.1 Strips
+----------
+
+The reference window of macroblock row my is sent as strips. Strip k covers
+frame columns 16k to 16k+15 and the 64 frame rows 16my-24 to 16my+39. It is
+sent as 128 beats, row by row from the top, two beats a row: beat 2r holds
+columns 16k to 16k+7 of row 16my-24+r, and beat 2r+1 holds columns 16k+8 to
+16k+15.
+
+Every strip has exactly 128 beats, also where its rows or columns lie outside
+the frame. Samples outside the frame are the nearest edge sample of the frame
+(border extension). The engine locates rows and strips only by counting beats,
+so a short or long strip misplaces every later strip of the frame.
+
+For each macroblock row the fetch unit sends strips k = -3 to width_mb+2 in
+order, width_mb+6 strips in all. The first seven (k = -3 to 3) complete the
+window of macroblock (0, my). Each later strip k completes the window of
+macroblock (k-3, my).
+
+4.2 Timing
+----------
+
+Let T(mx, my) be the cycle of the first current beat of macroblock (mx, my),
+and II the initiation interval (section 6). The following rules bound every
+strip.
+
+======================================== ==================================================
+Strip                                    Allowed cycles
+======================================== ==================================================
+k = -3 to 3 of the first frame row       after START has taken effect (section 8.3)
+k = 4 to width_mb+2 of row my            first beat at or after T(k-4, my) + 64
+k = -3 of row my > 0                     first beat at or after T(width_mb-1, my-1) + 64
+k = -2 to 3 of row my > 0                first beat at or after T(width_mb-1, my-1) + 64 + II
+every strip                              last beat at least 16 cycles before the first
+                                         current beat of the macroblock that it completes
+======================================== ==================================================
+
+The engine holds the window in eight strip slots used in turn, so the strip
+that comes 8 strips after another overwrites it. A strip may be written only
+once every macroblock that reads the strip in its slot has finished its
+search. The engine checks this beat by beat. A beat aimed at a slot that is
+still in use is dropped and sets STATUS.REF_DROPPED. The rules above are
+conservative: the slot is always free by then.
+
+Beats that arrive while the core is in reset are dropped without a flag.
+Beats that arrive before a frame is started, or after the last strip of the
+frame, are dropped and set STATUS.REF_DROPPED. After any dropped reference
+beat the results of the macroblocks whose windows are incomplete are
+undefined. Results of macroblocks already started are not disturbed.
+
+5. Current stream
+=================
+
+A macroblock is sent as 32 beats in raster order: beat 2r holds columns 0 to 7
+of row r, and beat 2r+1 columns 8 to 15. All 32 beats must arrive within the
+64 cycles that start with the first beat, and gaps between them are allowed.
+
+The first beat of a macroblock must come at least II cycles after the first
+beat of the previous macroblock of the frame. A beat that would start a
+macroblock earlier, a beat that comes before a frame is started or after the
+last macroblock of the frame, and a 33rd beat within the 64 cycles are dropped
+and set STATUS.CUR_DROPPED. Beats during a core reset are dropped without a
+flag. A macroblock whose window is not complete at its first beat is still
+processed, sets STATUS.WINDOW_LATE, and has undefined results.
+
+Each macroblock takes its frame position, ``lambda`` and the control bits at
+its first beat and keeps them until its last result beat.
+
+6. Throughput and latency
+=========================
+
+The initiation interval II is fixed by N, as the following table gives.
+
+=============== ====================== ======================================
+N               II (cycles)            Mean over a 1280x720 frame (cycles)
+=============== ====================== ======================================
+3               1,056                  1,066.4
+4, 5, 6         1,024                  1,034.4
+=============== ====================== ======================================
+
+The mean includes the row change, where six strips wait for the last
+macroblock's search (section 4.2), which adds 832 cycles per row of 80
+macroblocks.
+
+The first result beat of every macroblock leaves exactly LATENCY = 1,200
+cycles after its first current beat. If the first current beat is sampled at
+clock edge E, result beat 0 is on ``res_valid``/``res_data`` in the cycle
+that ends at edge E + 1,200, and beats 1 to 5 follow in the next five
+cycles. ``res_valid`` is low in every other cycle.
+
+7. Result beats
+===============
+
+Each macroblock gives six result beats. Vectors are two's complement. The
+16x16 vector is in quarter samples, and split vectors are in whole samples.
+
+The following table gives beat 0.
+
+======= ========== =====================================================
+Bits    Field      Meaning
+======= ========== =====================================================
+63:56   mb_y       Macroblock row
+55:48   mb_x       Macroblock column
+47:45   mode       Chosen mode: 0 16x16, 1 16x8, 2 8x16, 3 8x8, 4 4x4
+44:43   mode16     Cheapest VP8 mode for the 16x16 vector: 0 ZERO, 1 NEAREST,
+                   2 NEAR, 3 NEW
+42:41   split      Best split: 0 16x8, 1 8x16, 2 8x8, 3 4x4
+40      (zero)     Reserved, reads 0
+39:20   cost16     Cost of the 16x16 vector
+19:10   mv16_y     16x16 vector, vertical, quarter samples
+9:0     mv16_x     16x16 vector, horizontal, quarter samples
+======= ========== =====================================================
+
+The following table gives beat 1.
+
+======= ========== =====================================================
+Bits    Field      Meaning
+======= ========== =====================================================
+63:44   cost_split Cost of the best split
+43:28   sad16      SAD of the 16x16 vector
+27:20   (zero)     Reserved, reads 0
+19:10   best_y     Best predictor, vertical, quarter samples
+9:0     best_x     Best predictor, horizontal, quarter samples
+======= ========== =====================================================
+
+Beats 2 to 5 describe the best split, whether or not it was chosen. Beat 2+r
+holds the 4x4 blocks of block row r, and block c of that row in bits
+16c+15:16c, as the following table gives.
+
+======= ========== =====================================================
+Bits    Field      Meaning
+======= ========== =====================================================
+15      first      The block is the top-left block of its partition
+14:13   submode    Partition's coding: 0 LEFT, 1 ABOVE, 2 ZERO, 3 NEW
+12:7    dy         Partition's vector, vertical, whole samples
+6:0     dx         Partition's vector, horizontal, whole samples
+======= ========== =====================================================
+
+The mode is 16x16 when cost16 is at most cost_split. The costs and the rules
+that choose the vectors are given in the specification, section 4.
+
+8. Registers
+============
+
+8.1 Map
+-------
+
+The registers are 32 bits wide at word addresses. Every transfer takes one
+wait state: the slave samples the access phase, and ``apb_pready`` is high in
+the following cycle, together with ``apb_prdata`` and ``apb_pslverr``. An
+address outside the map answers with PSLVERR, reads 0, and changes nothing.
+The following table gives the map.
+
+======= ============= ====== ============ ==========================================
+Offset  Name          Access Reset        Fields
+======= ============= ====== ============ ==========================================
+0x000   ID            RO     0x5638_4D45  Identification
+0x004   CONTROL       RW     0x0000_0000  bit 8 EDGE_CLAMP, other bits read 0
+0x008   COMMAND       WO     -            bit 0 START, reads 0
+0x00C   FRAME_SIZE    RW     0x0000_2D50  7:0 width_mb, 15:8 height_mb
+0x010   LAMBDA        RW     0x0000_0010  7:0 lambda, quarter SAD units per bit
+0x014   STATUS        RO     0x0000_0000  see 8.2
+======= ============= ====== ============ ==========================================
+
+The reset value of FRAME_SIZE is 80 by 45 macroblocks (1280x720). A
+width_mb of 0 or above 128, or a height_mb of 0, is refused at START with
+PSLVERR.
+
+EDGE_CLAMP is reserved for the revision that clamps window reads to the
+frame's top and bottom rows. This revision stores it and carries it to every
+macroblock, and it has no other effect.
+
+8.2 Status
+----------
+
+The following table gives the STATUS fields. The flags are sticky and clear
+when a frame starts or the core is reset.
+
+===== ============ ============================================================
+Bit   Name         Meaning
+===== ============ ============================================================
+0     BUSY         A frame is running, or a START is on its way to the core
+1     REF_DROPPED  A reference beat was dropped
+2     CUR_DROPPED  A current beat was dropped
+3     WINDOW_LATE  A macroblock started before its window was complete
+4     CORE_RESET   The core is in reset
+===== ============ ============================================================
+
+BUSY is set by an accepted START and stays set until the last result beat of
+the frame has left. It is read through a synchronizer, so it falls up to three
+pclk cycles after that beat.
+
+8.3 Commands and configuration
+------------------------------
+
+A write of 1 to COMMAND.START starts a frame. START is refused with PSLVERR,
+and has no effect, while BUSY is set, while CORE_RESET is set, or when
+FRAME_SIZE is illegal. The core begins the frame at most 12 clk cycles after
+the accepted transfer's ``apb_pready`` cycle, so the first reference beat of
+a frame may come 16 clk cycles after that cycle.
+
+The frame geometry is taken at START. ``lambda`` and EDGE_CLAMP are
+configuration, taken by each macroblock at its first current beat. A
+configuration write reaches the core within 12 pclk cycles. A macroblock that
+starts within that time takes either the old or the new value of each
+register, never a mix of bits.
+
+9. Clocks and resets
+====================
+
+``clk`` and ``pclk`` are asynchronous. Each reset is asserted asynchronously
+and released through a two-flop synchronizer of its own domain. In scan mode
+``scan_mode`` bypasses the synchronizers.
+
+Each reset must be held low for at least 160 ns (eight pclk cycles, 22 clk
+cycles). The following table gives what each reset does.
+
+=================== ===================================================================
+Reset               Effect
+=================== ===================================================================
+rst_n alone         The core stops. A frame in progress is abandoned and no further
+                    result beat leaves. Stream beats are dropped until a new frame
+                    starts. The APB registers keep their values. BUSY clears, and START
+                    is refused while the core is in reset and for up to four pclk
+                    cycles after rst_n rises. On leaving reset the core takes the held
+                    configuration again, and no START is created.
+presetn alone       The APB registers return to their reset values, and a transfer in
+                    progress is abandoned. The core keeps its configuration and any frame
+                    in progress continues to its end. No START and no configuration
+                    change reaches the core.
+both                Every register returns to its reset value.
+=================== ===================================================================
+
+An APB transfer is not answered while the APB logic is in reset, which lasts
+until the second pclk edge after ``presetn`` rises. A transfer whose access
+phase is still held then is answered normally. A START issued in the first
+pclk cycle after ``rst_n`` rises is refused with PSLVERR. One issued five
+pclk cycles or more after it is accepted.

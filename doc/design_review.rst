@@ -1,0 +1,61 @@
+=============================================
+Warta-ME motion estimation engine: design review
+=============================================
+
+1. Scope
+========
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by reviewers who took no part in it. Each finding gives a failing
+case worked through the plan. A second set of cases (S1 to S3) came from a
+later reading of the plan and the requirements. No requirement was eased for
+any finding. The column *Covered by* names the testbench run (section 3 of
+the testbench notes) or the layout run (``runs/``) that shows the fix.
+
+2. Findings
+===========
+
+The following table gives every finding and its status.
+
+==== ================================================ ======== ===================================================== ====================================
+ID   Failing case                                     Severity Fix                                                   Covered by
+==== ================================================ ======== ===================================================== ====================================
+R1   In a 4x4 split, LEFT for block 5 needs           high     Each 4x4 block holds three candidates and its zero     runs ``splits`` (LEFT, ABOVE, ZERO
+     SAD(block 5, v4) for any of 72 candidates, but            SAD, each larger partition two. LEFT and ABOVE are     wins, neighbour not held, across
+     only two groups' sums are kept                            offered only where the neighbour's vector is held      the macroblock edge)
+                                                               (specification 4.3, 4.4)
+R2   A strip sent straight after the previous one     high     The interface fixes each strip's earliest start, and   runs ``workload`` (earliest legal
+     overwrites a slot that macroblock n still reads           the engine drops and flags beats aimed at a slot in    strips), ``early_strip``
+                                                               use (interface 4.2)
+R3   A reset of one domain alone loses configuration  high     In-reset flags, toggles ignored while the sender is    run ``resets``
+     or creates a START                                        in reset, last-seen reloaded on leaving reset, held
+                                                               configuration retaken (specification 7.1)
+R4   A hit at (+10, 0) expands past x = 40, and a     medium   Regions are shifted inward before the search, and      run ``edges`` (motion at and beyond
+     clamp after the search reports another position's         sub-sample neighbours beyond the range are never       each corner of the range)
+     cost                                                      chosen (specification 3.3, 3.4)
+R5   231 coarse positions read 168 words of the       medium   Changed from the plan: the four-row line buffer is     run ``workload`` (phase ends by
+     coarse memory, more than the compute budget               prefilled during the load phase, then one row of 12    t = 204, fixed latency checked)
+                                                               words is read per vertical position on one port
+                                                               while 21 positions are computed two a cycle
+                                                               (specification 5.1)
+R6   At N = 3 the schedule exceeds 1,024 cycles       medium   II is 1,024 for N = 4 to 6 and 1,056 for N = 3         run ``workload`` (FIGURE
+                                                               (interface 6)                                          cycles_per_mb), sizing record in
+                                                                                                                      ``runs/``
+R7   START during a frame's last macroblocks swaps    medium   Each macroblock takes configuration and position at    run ``config_late``
+     configuration under macroblocks in flight                 its first beat, and START while BUSY gets PSLVERR
+R8   Hold into the SRAM inputs is largest at the      medium   Macro clock pins tapped ahead of the register leaves,  first routed run in ``runs/``
+     slow corner (0.85 to 1.0 ns)                              the rest repaired at both corners                      (open)
+R9   The spine is crowded while the south band holds  medium   Interpolator and sub-sample SAD path placed in the     placed density and congestion maps
+     only the sequencer                                        south band, outline sized from synthesis               in ``runs/``
+S1   With the edge bit set the fetch unit drops       high     Every strip always has 128 beats, border rows          run ``edges`` (strips counted by
+     border rows, and the engine, which counts 128             included, with arbitrary data when the bit is set      beats), specification of the
+     beats a strip, misplaces every later strip                (interface 4.1)                                        revision's clamp
+S2   An in-reset flag asserted asynchronously cuts a  high     The other domain's reset level passes a two-flop       run ``resets`` (each reset alone in
+     start pulse inside the setup window of the                synchronizer before logic uses it, and toggles pass    each cycle of a crossing)
+     flops that it drives                                      two more flops so the flag masks them first
+                                                               (specification 7.1)
+S3   A second START decided 60 ns after the first     medium   A start-pending bit in the APB domain is set by an     run ``resets`` (two STARTs back to
+     still sees BUSY low and reaches a busy core               accepted START and cleared when BUSY returns or the    back at random clock phase)
+                                                               core is reset, and BUSY as read covers it
+                                                               (interface 8.2, 8.3)
+==== ================================================ ======== ===================================================== ====================================

@@ -64,7 +64,8 @@ The coarse window holds C(u, v) for coarse column u (0 to 31) and coarse row
 v (0 to 15), the rounded mean of the 4x4 window samples at columns 4u to
 4u+3 and rows 4v to 4v+3: C = (sum + 8) >> 4. It is stored two samples a
 word, C(2p, v) in bits 7:0 and C(2p+1, v) in bits 15:8, at address {v, p}.
-The current block is decimated alike into Q(i, j), i and j 0 to 3.
+The current block is decimated alike into Q(i, j), with column i and row j
+from 0 to 3.
 
 3. Search
 =========
@@ -163,7 +164,9 @@ with s = 2 (half sample) and then s = 1 (quarter sample).
    strictly lower cost.
 
 A candidate outside [-160, 160] x [-80, 80] is still read, but it is never
-chosen, neither as h, v nor as the new c. Costs are the 16x16 costs of
+chosen, neither as h, v nor as the new c. When one candidate of an axial pair
+is outside, the other one is h (or v). Both can never be outside, so the
+diagonal always lies within the range. Costs are the 16x16 costs of
 section 4.2, with the SAD of the interpolated block.
 
 The interpolated block of a quarter-sample vector q is made by the guide's

@@ -1,0 +1,27 @@
+// ============================================================================
+// sync_2ff.v  Two-flop synchronizer
+// ============================================================================
+
+module sync_2ff (
+  input  clk,
+  input  rst_n,
+  input  d,
+  output q
+);
+
+  reg first;
+  reg second;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first  <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first  <= d;
+      second <= first;
+    end
+  end
+
+  assign q = second;
+
+endmodule

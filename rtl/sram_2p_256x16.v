@@ -1,0 +1,65 @@
+// ============================================================================
+// sram_2p_256x16.v  Two-port 256x16 SRAM with read capture
+// ============================================================================
+
+module sram_2p_256x16 (
+  input         clk,
+  input         wr_en,
+  input  [7:0]  wr_addr,
+  input  [15:0] wr_data,
+  input         rd_en,
+  input  [7:0]  rd_addr,
+  output [15:0] rd_data
+);
+
+  wire [15:0] macro_data;
+  reg  [15:0] capture;
+
+  // Port A writes, port B reads
+  /* verilator lint_off PINCONNECTEMPTY */
+  RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (wr_en),
+    .A_WEN       (wr_en),
+    .A_REN       (1'b0),
+    .A_ADDR      (wr_addr),
+    .A_DIN       (wr_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (16'd0),
+    .A_BIST_BM   (16'd0),
+    .B_CLK       (clk),
+    .B_MEN       (rd_en),
+    .B_WEN       (1'b0),
+    .B_REN       (rd_en),
+    .B_ADDR      (rd_addr),
+    .B_DIN       (16'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (macro_data),
+    .B_BM        ({16{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (16'd0),
+    .B_BIST_BM   (16'd0)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // The macro output goes straight into this register, because its
+  // clock-to-output leaves little more than a flop setup in the period.
+  always @(posedge clk)
+    capture <= macro_data;
+
+  assign rd_data = capture;
+
+endmodule

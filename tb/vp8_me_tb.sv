@@ -1,0 +1,1244 @@
+// ============================================================================
+// vp8_me_tb.sv  Self-checking testbench of the engine
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module vp8_me_tb;
+
+  // ==========================================================================
+  // Fixed figures
+  // ==========================================================================
+
+  // Default of vp8_me, which the bench never overrides
+  localparam int SAD_CANDIDATES = 4;
+
+  localparam int LATENCY      = 1200;
+  localparam int RESULT_BEATS = 6;
+  localparam int STRIP_BEATS  = 128;
+  localparam int MB_BEATS     = 32;
+  localparam int MB_SPAN      = 64;
+  localparam int STRIP_MARGIN = 16;
+  localparam int START_MARGIN = 16;
+  localparam int REF_DEPTH    = 32768;
+  localparam int CUR_DEPTH    = 4096;
+  localparam int MB_DEPTH     = CUR_DEPTH / MB_BEATS;
+  localparam int STRIP_DEPTH  = REF_DEPTH / STRIP_BEATS;
+  localparam int EXPECT_DEPTH = MB_DEPTH * RESULT_BEATS;
+  localparam int DETAIL_LIMIT = 5;
+
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real RESET_NS    = 160.0;
+
+  // Fill value of array entries that no line of a case file wrote
+  localparam logic [63:0] EMPTY = 64'hA5C3_0F96_5A3C_F069;
+
+  function automatic int initiation_interval(input int candidates);
+    case (candidates)
+      3:       return 1056;
+      4, 5, 6: return 1024;
+      default: return 0;
+    endcase
+  endfunction
+
+  localparam int II = initiation_interval(SAD_CANDIDATES);
+
+  // Register map
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL    = 12'h004;
+  localparam logic [11:0] ADDR_COMMAND    = 12'h008;
+  localparam logic [11:0] ADDR_FRAME_SIZE = 12'h00C;
+  localparam logic [11:0] ADDR_LAMBDA     = 12'h010;
+  localparam logic [11:0] ADDR_STATUS     = 12'h014;
+
+  localparam logic [31:0] ID_VALUE         = 32'h5638_4D45;
+  localparam logic [31:0] FRAME_SIZE_RESET = 32'h0000_2D50;
+  localparam logic [31:0] LAMBDA_RESET     = 32'h0000_0010;
+
+  // STATUS bits
+  localparam logic [31:0] BUSY        = 32'h01;
+  localparam logic [31:0] REF_DROPPED = 32'h02;
+  localparam logic [31:0] CUR_DROPPED = 32'h04;
+  localparam logic [31:0] WINDOW_LATE = 32'h08;
+  localparam logic [31:0] CORE_RESET  = 32'h10;
+  localparam logic [31:0] STATUS_ALL  = 32'h1F;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        clk         = 1'b0;
+  logic        rst_n       = 1'b0;
+  logic        pclk        = 1'b0;
+  logic        presetn     = 1'b0;
+  logic        ref_valid   = 1'b0;
+  logic [63:0] ref_data    = '0;
+  logic        cur_valid   = 1'b0;
+  logic [63:0] cur_data    = '0;
+  logic        res_valid;
+  logic [63:0] res_data;
+  logic        apb_psel    = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite  = 1'b0;
+  logic [11:0] apb_paddr   = '0;
+  logic [31:0] apb_pwdata  = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en     = 1'b0;
+  logic        scan_mode   = 1'b0;
+  logic [7:0]  scan_in     = '0;
+  logic [7:0]  scan_out;
+
+  vp8_me dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .ref_valid   (ref_valid),
+    .ref_data    (ref_data),
+    .cur_valid   (cur_valid),
+    .cur_data    (cur_data),
+    .res_valid   (res_valid),
+    .res_data    (res_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state and reporting
+  // ==========================================================================
+
+  string       test_name     = "smoke";
+  string       case_name     = "";
+  string       case_root     = "tests/cases";
+  int unsigned seed          = 1;
+  real         clk_period    = 7.272;
+  int          failures      = 0;
+  string       first_failure = "";
+  int          checked_beats = 0;
+  int          bad_beats     = 0;
+  int          register_checks = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures == 1)
+      first_failure = message;
+    if (failures <= 12)
+      $display("%0d ns  FAIL  %s", $time, message);
+  endfunction
+
+  task automatic finish_run();
+    if (failures == 0 && checked_beats == 0)
+      fail("no result beat was checked");
+    $display("test %s case %s seed %0d: %0d result beats checked, %0d wrong, %0d register checks, %0d failures",
+             test_name, case_name, seed, checked_beats, bad_beats, register_checks, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_failure);
+    $finish;
+  endtask
+
+  // xorshift32, so that every simulator draws the same sequence for a seed
+  logic [31:0] random_state = 32'h1;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  int width_mb;
+  int height_mb;
+  int lambda;
+  int mb_count;
+  int edge_clamp;
+  int case_candidates;
+
+  logic [63:0] setup_mem  [8];
+  logic [63:0] ref_mem    [REF_DEPTH];
+  logic [63:0] cur_mem    [CUR_DEPTH];
+  logic [63:0] expect_mem [EXPECT_DEPTH];
+
+  // The file must fill exactly the first count entries
+  function automatic bit filled(input int count, input int depth, input logic [63:0] last,
+                                input logic [63:0] after);
+    if (count < 1 || count > depth)
+      return 0;
+    if (last === EMPTY)
+      return 0;
+    return count == depth || after === EMPTY;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    int    strips;
+    dir = {case_root, "/", name};
+
+    foreach (setup_mem[i])  setup_mem[i]  = EMPTY;
+    foreach (ref_mem[i])    ref_mem[i]    = EMPTY;
+    foreach (cur_mem[i])    cur_mem[i]    = EMPTY;
+    foreach (expect_mem[i]) expect_mem[i] = EMPTY;
+
+    $readmemh({dir, "/setup.hex"}, setup_mem);
+    if (!filled(6, 8, setup_mem[5], setup_mem[6])) begin
+      fail({"setup.hex of case ", name, " is missing or does not hold six values"});
+      finish_run();
+    end
+    width_mb        = int'(setup_mem[0]);
+    height_mb       = int'(setup_mem[1]);
+    lambda          = int'(setup_mem[2]);
+    mb_count        = int'(setup_mem[3]);
+    edge_clamp      = int'(setup_mem[4]);
+    case_candidates = int'(setup_mem[5]);
+    $display("case %s: %0d x %0d macroblocks, lambda %0d, %0d macroblocks run, edge clamp %0d, N %0d",
+             name, width_mb, height_mb, lambda, mb_count, edge_clamp, case_candidates);
+
+    if (case_candidates != SAD_CANDIDATES) begin
+      fail($sformatf("case %s was made for SAD_CANDIDATES %0d, the engine default is %0d",
+                     name, case_candidates, SAD_CANDIDATES));
+      finish_run();
+    end
+    if (width_mb < 1 || width_mb > 128 || height_mb < 1 || height_mb > 255 || mb_count < 1
+        || mb_count > width_mb * height_mb || mb_count > MB_DEPTH || lambda > 255 || edge_clamp > 1) begin
+      fail($sformatf("setup.hex of case %s holds values out of range", name));
+      finish_run();
+    end
+
+    strips = (width_mb + 6) * height_mb;
+    $readmemh({dir, "/ref.hex"}, ref_mem);
+    $readmemh({dir, "/cur.hex"}, cur_mem);
+    $readmemh({dir, "/expect.hex"}, expect_mem);
+    if (strips * STRIP_BEATS > REF_DEPTH
+        || !filled(strips * STRIP_BEATS, REF_DEPTH, ref_mem[strips * STRIP_BEATS - 1],
+                   ref_mem[strips * STRIP_BEATS % REF_DEPTH]))
+      fail($sformatf("ref.hex of case %s does not hold exactly %0d beats", name, strips * STRIP_BEATS));
+    if (!filled(mb_count * MB_BEATS, CUR_DEPTH, cur_mem[mb_count * MB_BEATS - 1],
+                cur_mem[mb_count * MB_BEATS % CUR_DEPTH]))
+      fail($sformatf("cur.hex of case %s does not hold exactly %0d beats", name, mb_count * MB_BEATS));
+    if (!filled(mb_count * RESULT_BEATS, EXPECT_DEPTH, expect_mem[mb_count * RESULT_BEATS - 1],
+                expect_mem[mb_count * RESULT_BEATS % EXPECT_DEPTH]))
+      fail($sformatf("expect.hex of case %s does not hold exactly %0d words", name, mb_count * RESULT_BEATS));
+
+    // Expected words must name the macroblocks in raster order
+    for (int m = 0; m < mb_count; m++) begin
+      if (int'(expect_mem[m * RESULT_BEATS][55:48]) != m % width_mb
+          || int'(expect_mem[m * RESULT_BEATS][63:56]) != m / width_mb)
+        fail($sformatf("expect.hex of case %s: beat 0 of macroblock %0d names another position", name, m));
+    end
+    if (failures != 0)
+      finish_run();
+  endtask
+
+  // ==========================================================================
+  // Clocks, counters and resets
+  // ==========================================================================
+
+  longint clk_edges = 0;
+
+  always @(posedge clk)
+    clk_edges <= clk_edges + 1;
+
+  task automatic start_clocks();
+    real clk_phase;
+    real pclk_phase;
+    clk_phase  = clk_period * random_below(1000) / 1000.0;
+    pclk_phase = PCLK_PERIOD * random_below(1000) / 1000.0;
+    $display("clk %0.3f ns from %0.3f ns, pclk %0.1f ns from %0.3f ns", clk_period, clk_phase,
+             PCLK_PERIOD, pclk_phase);
+    fork
+      begin
+        #(clk_phase);
+        forever #(clk_period / 2.0) clk = ~clk;
+      end
+      begin
+        #(pclk_phase);
+        forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+      end
+    join_none
+  endtask
+
+  bit monitor_armed = 0;
+  bit apb_armed     = 0;
+  bit frame_live    = 0;
+
+  // Queue of macroblocks whose results are due
+  int     pending_mb   [8];
+  longint pending_edge [8];
+  int     pending_head = 0;
+  int     pending_tail = 0;
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    monitor_armed = 1;
+    frame_live = 0;
+    pending_head = pending_tail;
+  endtask
+
+  task automatic apb_reset_assert();
+    presetn = 1'b0;
+    apb_armed = 1;
+  endtask
+
+  // Random point within one pclk period, to vary the phase of reset edges
+  task automatic random_delay();
+    #(PCLK_PERIOD * random_below(1000) / 1000.0);
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  int apb_reset_edges = 0;
+
+  always @(posedge pclk or negedge presetn)
+    if (!presetn)
+      apb_reset_edges <= 0;
+    else if (apb_reset_edges < 8)
+      apb_reset_edges <= apb_reset_edges + 1;
+
+  // Drives at the falling edge and samples a quarter period before the rising
+  // edge, so that zero-delay netlists cannot race the bench.
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic slverr,
+                              input bit lenient = 0, input bit hold = 0);
+    int waits;
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = write ? wdata : random_word();
+
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      #(PCLK_PERIOD / 4.0);
+      if (apb_pready === 1'b1)
+        break;
+      if (apb_pready !== 1'b0)
+        fail($sformatf("apb_pready unknown in access phase at address %h", addr));
+      waits++;
+      if (waits > 16) begin
+        fail($sformatf("no apb_pready after 16 cycles at address %h", addr));
+        break;
+      end
+      @(negedge pclk);
+    end
+    rdata  = apb_prdata;
+    slverr = apb_pslverr;
+    if (!lenient && waits != 1)
+      fail($sformatf("APB transfer at %h took %0d wait states, one expected", addr, waits));
+    if (slverr !== 1'b0 && slverr !== 1'b1)
+      fail($sformatf("apb_pslverr unknown at address %h", addr));
+    @(posedge pclk);
+    if (!hold) begin
+      @(negedge pclk);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit error_expected = 0,
+                           input bit lenient = 0);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_transfer(1'b1, addr, data, rdata, slverr, lenient);
+    register_checks++;
+    if (slverr !== error_expected)
+      fail($sformatf("write of %h to %h: apb_pslverr %b, %b expected", data, addr, slverr, error_expected));
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, input bit error_expected = 0,
+                          input bit lenient = 0);
+    logic slverr;
+    apb_transfer(1'b0, addr, '0, data, slverr, lenient);
+    register_checks++;
+    if (slverr !== error_expected)
+      fail($sformatf("read of %h: apb_pslverr %b, %b expected", addr, slverr, error_expected));
+  endtask
+
+  task automatic check_register(input logic [11:0] addr, input logic [31:0] expected,
+                                input logic [31:0] mask, input string what, input bit lenient = 0);
+    logic [31:0] data;
+    apb_read(addr, data, 1'b0, lenient);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, %h expected under mask %h", what, addr, data, expected, mask));
+  endtask
+
+  task automatic check_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
+    check_register(ADDR_STATUS, expected, mask, {"STATUS ", what});
+  endtask
+
+  longint start_edge = 0;
+  int     starts_accepted = 0;
+
+  longint mb_first   [MB_DEPTH];
+  longint strip_last [STRIP_DEPTH];
+  bit     mb_compare [MB_DEPTH];
+
+  task automatic command_start(input bit accept_expected, input string what, input bit hold = 0);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_transfer(1'b1, ADDR_COMMAND, 32'h1, rdata, slverr, 1'b0, hold);
+    register_checks++;
+    if (slverr !== !accept_expected)
+      fail($sformatf("START %s: apb_pslverr %b, %b expected", what, slverr, !accept_expected));
+    if (slverr === 1'b0) begin
+      starts_accepted++;
+      start_edge = clk_edges;
+      frame_live = 1;
+      foreach (mb_first[i])   mb_first[i]   = -1;
+      foreach (strip_last[i]) strip_last[i] = -1;
+      foreach (mb_compare[i]) mb_compare[i] = 1;
+    end
+  endtask
+
+  task automatic configure_frame();
+    apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+    apb_write(ADDR_LAMBDA, 32'(lambda));
+    apb_write(ADDR_CONTROL, 32'(edge_clamp * 256));
+    check_register(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb), 32'hFFFF, "frame size");
+    check_register(ADDR_LAMBDA, 32'(lambda), 32'hFF, "lambda");
+    check_register(ADDR_CONTROL, 32'(edge_clamp * 256), 32'hFFFF_FFFF, "control");
+  endtask
+
+  task automatic check_reset_values(input string what, input bit lenient = 0);
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, what, lenient);
+    check_register(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, what);
+    check_register(ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, what);
+    check_register(ADDR_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, what);
+    check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic check_configuration(input string what);
+    check_register(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb), 32'hFFFF, what);
+    check_register(ADDR_LAMBDA, 32'(lambda), 32'hFF, what);
+    check_register(ADDR_CONTROL, 32'(edge_clamp * 256), 32'hFFFF_FFFF, what);
+  endtask
+
+  // ==========================================================================
+  // Stream driver
+  // ==========================================================================
+
+  bit     stream_abort   = 0;
+  bit     ref_gaps       = 0;
+  longint cur_not_before = 0;
+  int     early_strip    = -1;
+
+  function automatic int strip_row(input int g);
+    return g / (width_mb + 6);
+  endfunction
+
+  function automatic int strip_column(input int g);
+    return g % (width_mb + 6) - 3;
+  endfunction
+
+  // Macroblock whose window the strip completes
+  function automatic int strip_target(input int g);
+    int k;
+    k = strip_column(g);
+    return strip_row(g) * width_mb + (k > 3 ? k - 3 : 0);
+  endfunction
+
+  // Macroblock whose first beat frees the strip's slot, -1 for the frame start
+  function automatic int strip_anchor(input int g);
+    int k;
+    k = strip_column(g);
+    if (k >= 4)
+      return strip_row(g) * width_mb + k - 4;
+    if (strip_row(g) == 0)
+      return -1;
+    return strip_row(g) * width_mb - 1;
+  endfunction
+
+  function automatic longint strip_earliest(input int g);
+    int k;
+    int anchor;
+    k = strip_column(g);
+    anchor = strip_anchor(g);
+    if (anchor < 0)
+      return start_edge + START_MARGIN;
+    if (k >= 4 || k == -3)
+      return mb_first[anchor] + MB_SPAN;
+    return mb_first[anchor] + MB_SPAN + II;
+  endfunction
+
+  function automatic int window_strip(input int m);
+    return (m / width_mb) * (width_mb + 6) + m % width_mb + 6;
+  endfunction
+
+  // A beat driven at the falling edge is sampled at edge clk_edges + 1
+  task automatic ref_step();
+    @(negedge clk);
+    ref_valid = 1'b0;
+    ref_data  = {random_word(), random_word()};
+  endtask
+
+  task automatic cur_step();
+    @(negedge clk);
+    cur_valid = 1'b0;
+    cur_data  = {random_word(), random_word()};
+  endtask
+
+  task automatic send_strip(input int g, input longint earliest, input bit record);
+    longint last;
+    last = -1;
+    ref_step();
+    while (!stream_abort && clk_edges + 1 < earliest)
+      ref_step();
+    for (int beat = 0; beat < STRIP_BEATS && !stream_abort; beat++) begin
+      if (beat > 0) begin
+        ref_step();
+        while (ref_gaps && random_below(8) == 0)
+          ref_step();
+      end
+      ref_valid = 1'b1;
+      ref_data  = ref_mem[g * STRIP_BEATS + beat];
+      last = clk_edges + 1;
+    end
+    if (record && !stream_abort)
+      strip_last[g] = last;
+  endtask
+
+  task automatic early_strip_check(input logic [31:0] expected, input string what);
+    repeat (4) @(posedge pclk);
+    check_status(expected, STATUS_ALL, what);
+  endtask
+
+  task automatic drive_reference(input int mb_limit);
+    int anchor;
+    for (int g = 0; g < (width_mb + 6) * height_mb && strip_target(g) < mb_limit && !stream_abort; g++) begin
+      // One copy ahead of its slot, which must be dropped
+      if (g == early_strip) begin
+        ref_step();
+        early_strip_check(BUSY, "before the early strip");
+        send_strip(g, clk_edges + 1 + random_below(80), 1'b0);
+        ref_step();
+        early_strip_check(BUSY | REF_DROPPED, "after the early strip");
+      end
+
+      anchor = strip_anchor(g);
+      while (!stream_abort && anchor >= 0 && mb_first[anchor] < 0)
+        ref_step();
+      send_strip(g, strip_earliest(g), 1'b1);
+    end
+    ref_step();
+  endtask
+
+  task automatic drive_current(input int mb_limit);
+    int     window;
+    int     remaining;
+    int     beat;
+    longint first;
+    for (int m = 0; m < mb_limit && !stream_abort; m++) begin
+      window = window_strip(m);
+      cur_step();
+      while (!stream_abort
+             && !(strip_last[window] >= 0 && clk_edges + 1 >= strip_last[window] + STRIP_MARGIN
+                  && (m == 0 || clk_edges + 1 >= mb_first[m - 1] + II)
+                  && clk_edges + 1 >= cur_not_before))
+        cur_step();
+      if (stream_abort)
+        break;
+
+      cur_valid = 1'b1;
+      cur_data  = cur_mem[m * MB_BEATS];
+      first = clk_edges + 1;
+      mb_first[m] = first;
+      monitor_push(m, first);
+
+      // Remaining 31 beats at random places within the 64 cycles
+      remaining = MB_BEATS - 1;
+      beat = 1;
+      for (int offset = 1; offset < MB_SPAN && !stream_abort; offset++) begin
+        cur_step();
+        if (random_below(MB_SPAN - offset) < remaining) begin
+          cur_valid = 1'b1;
+          cur_data  = cur_mem[m * MB_BEATS + beat];
+          beat++;
+          remaining--;
+        end
+      end
+    end
+    cur_step();
+  endtask
+
+  task automatic run_stream(input int mb_limit);
+    fork
+      drive_reference(mb_limit);
+      drive_current(mb_limit);
+    join
+  endtask
+
+  // ==========================================================================
+  // Result monitor
+  // ==========================================================================
+
+  longint latency_origin   = -1;
+  longint measured_latency = -1;
+
+  function automatic void monitor_push(input int m, input longint first);
+    if (!frame_live)
+      return;
+    pending_mb[pending_tail % 8]   = m;
+    pending_edge[pending_tail % 8] = first;
+    pending_tail++;
+    if (latency_origin < 0)
+      latency_origin = first;
+  endfunction
+
+  function automatic string field(input string name, input int got, input int want);
+    if (got == want)
+      return "";
+    return $sformatf(" %s %0d/%0d", name, got, want);
+  endfunction
+
+  // Fields that differ, as got/expected
+  function automatic string field_report(input int beat, input logic [63:0] got, input logic [63:0] want);
+    string text;
+    text = "";
+    if (beat == 0) begin
+      text = {text, field("mb_y", int'(got[63:56]), int'(want[63:56]))};
+      text = {text, field("mb_x", int'(got[55:48]), int'(want[55:48]))};
+      text = {text, field("mode", int'(got[47:45]), int'(want[47:45]))};
+      text = {text, field("mode16", int'(got[44:43]), int'(want[44:43]))};
+      text = {text, field("split", int'(got[42:41]), int'(want[42:41]))};
+      text = {text, field("reserved", int'(got[40]), int'(want[40]))};
+      text = {text, field("cost16", int'(got[39:20]), int'(want[39:20]))};
+      text = {text, field("mv16_y", int'($signed(got[19:10])), int'($signed(want[19:10])))};
+      text = {text, field("mv16_x", int'($signed(got[9:0])), int'($signed(want[9:0])))};
+    end
+    else if (beat == 1) begin
+      text = {text, field("cost_split", int'(got[63:44]), int'(want[63:44]))};
+      text = {text, field("sad16", int'(got[43:28]), int'(want[43:28]))};
+      text = {text, field("reserved", int'(got[27:20]), int'(want[27:20]))};
+      text = {text, field("best_y", int'($signed(got[19:10])), int'($signed(want[19:10])))};
+      text = {text, field("best_x", int'($signed(got[9:0])), int'($signed(want[9:0])))};
+    end
+    else begin
+      for (int c = 0; c < 4; c++) begin
+        logic [15:0] g;
+        logic [15:0] w;
+        g = got[16 * c +: 16];
+        w = want[16 * c +: 16];
+        text = {text, field($sformatf("block%0d.first", 4 * (beat - 2) + c), int'(g[15]), int'(w[15]))};
+        text = {text, field($sformatf("block%0d.submode", 4 * (beat - 2) + c), int'(g[14:13]), int'(w[14:13]))};
+        text = {text, field($sformatf("block%0d.dy", 4 * (beat - 2) + c), int'($signed(g[12:7])), int'($signed(w[12:7])))};
+        text = {text, field($sformatf("block%0d.dx", 4 * (beat - 2) + c), int'($signed(g[6:0])), int'($signed(w[6:0])))};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic check_beat(input int m, input int beat, input logic [63:0] got);
+    logic [63:0] want;
+    want = expect_mem[m * RESULT_BEATS + beat];
+    checked_beats++;
+    if (beat == 0 && (got[55:48] !== 8'(m % width_mb) || got[63:56] !== 8'(m / width_mb)))
+      fail($sformatf("macroblock order: result of macroblock %0d (x %0d, y %0d) names x %0d, y %0d",
+                     m, m % width_mb, m / width_mb, got[55:48], got[63:56]));
+    if (got !== want) begin
+      bad_beats++;
+      if (bad_beats <= DETAIL_LIMIT)
+        $display("%0d ns  MISMATCH macroblock %0d (x %0d, y %0d) beat %0d: got %h expected %h:%s",
+                 $time, m, m % width_mb, m / width_mb, beat, got, want, field_report(beat, got, want));
+      failures++;
+      if (failures == 1)
+        first_failure = $sformatf("result mismatch at macroblock %0d beat %0d", m, beat);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (monitor_armed) begin : monitor
+      longint edge_now;
+      longint due;
+      int     m;
+      int     beat;
+      bit     expected;
+      edge_now = clk_edges + 1;
+
+      while (pending_head != pending_tail
+             && edge_now >= pending_edge[pending_head % 8] + LATENCY + RESULT_BEATS) begin
+        pending_head++;
+      end
+
+      expected = 0;
+      m = 0;
+      beat = 0;
+      if (pending_head != pending_tail) begin
+        due = pending_edge[pending_head % 8] + LATENCY;
+        m = pending_mb[pending_head % 8];
+        if (edge_now >= due) begin
+          expected = 1;
+          beat = int'(edge_now - due);
+        end
+      end
+
+      if (res_valid === 1'b1 && latency_origin >= 0 && measured_latency < 0)
+        measured_latency = edge_now - latency_origin;
+
+      if (res_valid !== 1'b0 && res_valid !== 1'b1)
+        fail("res_valid unknown after reset");
+      else if (expected) begin
+        if (res_valid !== 1'b1)
+          fail($sformatf("result beat %0d of macroblock %0d missing %0d cycles after its first beat",
+                         beat, m, LATENCY + beat));
+        else if (mb_compare[m])
+          check_beat(m, beat, res_data);
+      end
+      else if (res_valid === 1'b1)
+        fail($sformatf("result beat %h outside the six cycles of a macroblock", res_data));
+    end
+  end
+
+  task automatic wait_results();
+    while (pending_head != pending_tail)
+      @(negedge clk);
+    @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Port checks
+  // ==========================================================================
+
+  always @(negedge pclk) begin
+    if (apb_armed) begin
+      if (apb_pready !== 1'b0 && apb_pready !== 1'b1)
+        fail("apb_pready unknown after reset");
+      else if (apb_pready === 1'b1 && !(apb_psel && apb_penable))
+        fail("apb_pready outside an access phase");
+      else if (apb_pready === 1'b1 && apb_reset_edges < 2)
+        fail("APB transfer answered while the APB logic is in reset");
+    end
+  end
+
+  always @(negedge clk) begin
+    if (monitor_armed && res_valid === 1'b1 && $isunknown(res_data))
+      fail("res_data unknown in a result beat");
+  end
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  task automatic power_on_reset();
+    #(RESET_NS + 10.0);
+    core_reset_assert();
+    apb_reset_assert();
+    random_delay();
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    repeat (6) @(posedge pclk);
+  endtask
+
+  task automatic status_while_running(input int last);
+    while (mb_first[last] < 0)
+      @(negedge clk);
+    while (clk_edges < mb_first[last] + LATENCY - 200)
+      @(negedge clk);
+    check_status(BUSY, STATUS_ALL, "before the last result");
+  endtask
+
+  task automatic check_frame_end(input bit whole_frame);
+    repeat (4) @(posedge pclk);
+    if (whole_frame)
+      check_status(32'h0, STATUS_ALL, "after the frame");
+    else
+      check_status(BUSY, STATUS_ALL, "after the last macroblock run");
+  endtask
+
+  // Sustained and directed cases at the earliest legal stream timing
+  task automatic run_case();
+    bit whole_frame;
+    power_on_reset();
+    configure_frame();
+    command_start(1'b1, "of the frame");
+    whole_frame = mb_count == width_mb * height_mb;
+    fork
+      run_stream(mb_count);
+      status_while_running(mb_count - 1);
+    join
+    wait_results();
+    check_frame_end(whole_frame);
+
+    if (test_name == "workload") begin
+      if (mb_count <= width_mb)
+        fail("the workload case does not reach the second macroblock row");
+      else
+        $display("FIGURE cycles_per_mb %0.1f", real'(mb_first[width_mb] - mb_first[0]) / width_mb);
+      $display("FIGURE latency_cycles %0d", measured_latency);
+    end
+  endtask
+
+  // One strip sent before its slot is free
+  task automatic run_early_strip();
+    int run_count;
+    if (width_mb < 4 || mb_count < 4) begin
+      fail("early_strip needs a case at least 4 macroblocks wide");
+      return;
+    end
+    power_on_reset();
+    configure_frame();
+    command_start(1'b1, "of the frame");
+
+    // Strip k = 6 of row 0 reuses the slot of strip k = -2, which macroblock 1 reads
+    early_strip = 9;
+    run_count = 4;
+    mb_compare[3] = 0;
+    run_stream(run_count);
+    wait_results();
+    check_status(BUSY | REF_DROPPED, STATUS_ALL & ~WINDOW_LATE, "after the frame");
+  endtask
+
+  // Configuration and START while macroblocks are in flight
+  task automatic config_traffic();
+    int          pclk_in_clk;
+    logic [31:0] alt_lambda;
+    logic [31:0] alt_control;
+    pclk_in_clk = int'(12.0 * PCLK_PERIOD / clk_period) + 6;
+    alt_lambda  = 32'(lambda ^ 8'h5A);
+    alt_control = 32'((edge_clamp ^ 1) * 256);
+
+    for (int m = 0; m + 1 < mb_count; m++) begin
+      while (mb_first[m] < 0)
+        @(negedge clk);
+      while (clk_edges < mb_first[m] + 40 + random_below(600))
+        @(negedge clk);
+
+      // The next macroblock waits until the restored values have crossed
+      cur_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+      apb_write(ADDR_LAMBDA, alt_lambda);
+      apb_write(ADDR_CONTROL, alt_control);
+      repeat (random_below(900)) @(negedge clk);
+      apb_write(ADDR_LAMBDA, 32'(lambda));
+      apb_write(ADDR_CONTROL, 32'(edge_clamp * 256));
+      cur_not_before = clk_edges + pclk_in_clk;
+    end
+
+    // Last macroblock: new values and a START that must be refused
+    while (mb_first[mb_count - 1] < 0)
+      @(negedge clk);
+    repeat (40 + random_below(900)) @(negedge clk);
+    apb_write(ADDR_LAMBDA, alt_lambda);
+    apb_write(ADDR_CONTROL, alt_control);
+    command_start(1'b0, "while the frame is busy");
+    check_status(BUSY, STATUS_ALL, "after the refused START");
+    check_register(ADDR_LAMBDA, alt_lambda, 32'hFF, "lambda written while busy");
+    check_register(ADDR_CONTROL, alt_control, 32'hFFFF_FFFF, "control written while busy");
+  endtask
+
+  task automatic run_config_late();
+    power_on_reset();
+    configure_frame();
+    command_start(1'b1, "of the frame");
+    fork
+      run_stream(mb_count);
+      config_traffic();
+    join
+    wait_results();
+    check_frame_end(mb_count == width_mb * height_mb);
+    if (mb_count == width_mb * height_mb)
+      command_start(1'b1, "after the frame has ended");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset sequences
+  // --------------------------------------------------------------------------
+
+  // Stream beats in the first clk cycle after rst_n rises
+  task automatic beats_after_core_reset();
+    @(negedge clk);
+    ref_valid = 1'b1;
+    cur_valid = 1'b1;
+    ref_data  = ref_mem[0];
+    cur_data  = cur_mem[0];
+    @(negedge clk);
+    ref_valid = 1'b0;
+    cur_valid = 1'b0;
+  endtask
+
+  task automatic single_beats();
+    @(negedge clk);
+    ref_valid = 1'b1;
+    cur_valid = 1'b1;
+    @(negedge clk);
+    ref_valid = 1'b0;
+    cur_valid = 1'b0;
+  endtask
+
+  // Core reset of minimum length at a random phase, with traffic stopped before release
+  task automatic core_reset_pulse();
+    random_delay();
+    core_reset_assert();
+    #(RESET_NS - 2.0 * clk_period);
+    stream_abort = 1;
+    #(2.0 * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse();
+    random_delay();
+    apb_reset_assert();
+    #(RESET_NS);
+    presetn = 1'b1;
+  endtask
+
+  task automatic wait_after(input realtime origin, input real delay);
+    while ($realtime < origin + delay)
+      @(negedge pclk);
+  endtask
+
+  task automatic reset_registers_part();
+    logic [31:0] data;
+    logic        slverr;
+
+    // Random start state, then both resets together
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    #(40.0 + random_below(260));
+    random_delay();
+    core_reset_assert();
+    apb_reset_assert();
+    #(RESET_NS);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    fork
+      check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after both resets", 1'b1);
+      beats_after_core_reset();
+    join
+    repeat (8) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "after both resets");
+    check_reset_values("reset value");
+
+    // Unmapped addresses
+    apb_read(12'h018, data, 1'b1);
+    if (data !== 32'h0) fail($sformatf("unmapped address 018 reads %h", data));
+    apb_read(12'h800, data, 1'b1);
+    if (data !== 32'h0) fail($sformatf("unmapped address 800 reads %h", data));
+    apb_read(12'hFFC, data, 1'b1);
+    if (data !== 32'h0) fail($sformatf("unmapped address FFC reads %h", data));
+    apb_write(12'h01C, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h204, 32'h0000_0001, 1'b1);
+    check_reset_values("after unmapped writes");
+    check_status(32'h0, STATUS_ALL, "after unmapped writes");
+
+    // Field widths and read-only registers
+    apb_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    check_register(ADDR_CONTROL, 32'h0000_0100, 32'hFFFF_FFFF, "control bits");
+    apb_write(ADDR_CONTROL, 32'h0);
+    check_register(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "control cleared");
+    apb_write(ADDR_FRAME_SIZE, 32'h0000_1234);
+    check_register(ADDR_FRAME_SIZE, 32'h0000_1234, 32'hFFFF, "frame size");
+    apb_write(ADDR_LAMBDA, 32'h0000_00A5);
+    check_register(ADDR_LAMBDA, 32'h0000_00A5, 32'hFF, "lambda");
+    apb_transfer(1'b1, ADDR_ID, 32'h0, data, slverr);
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    apb_transfer(1'b1, ADDR_STATUS, 32'h1F, data, slverr);
+    check_status(32'h0, STATUS_ALL, "after a write");
+
+    // Illegal frame sizes
+    apb_write(ADDR_FRAME_SIZE, 32'h0000_0100);
+    command_start(1'b0, "with width_mb 0");
+    apb_write(ADDR_FRAME_SIZE, 32'h0000_0181);
+    command_start(1'b0, "with width_mb 129");
+    apb_write(ADDR_FRAME_SIZE, 32'h0000_0001);
+    command_start(1'b0, "with height_mb 0");
+    check_status(32'h0, STATUS_ALL, "after refused STARTs");
+
+    // A long core reset: status, START refused, registers kept
+    configure_frame();
+    random_delay();
+    core_reset_assert();
+    repeat (4) @(posedge pclk);
+    check_status(CORE_RESET, STATUS_ALL, "in core reset");
+    command_start(1'b0, "in core reset");
+    check_configuration("in core reset");
+    rst_n = 1'b1;
+    repeat (8) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "after a long core reset");
+  endtask
+
+  // rst_n alone in mid traffic
+  task automatic core_reset_mid_frame();
+    command_start(1'b1, "of the frame");
+    fork
+      run_stream(mb_count);
+      begin
+        while (clk_edges < start_edge + 20 + random_below(2000))
+          @(negedge clk);
+        core_reset_pulse();
+      end
+    join
+    stream_abort = 0;
+    fork
+      beats_after_core_reset();
+      command_start(1'b0, "in the first pclk cycle after rst_n rises");
+    join
+    repeat (8) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "after rst_n alone");
+    check_configuration("after rst_n alone");
+    single_beats();
+    repeat (6) @(posedge pclk);
+    check_status(REF_DROPPED | CUR_DROPPED, STATUS_ALL, "after beats without a frame");
+  endtask
+
+  // rst_n swept over a START crossing
+  task automatic core_reset_over_start();
+    realtime released;
+    for (int offset = 0; offset <= 12; offset++) begin
+      command_start(1'b1, $sformatf("before a core reset %0d cycles later", offset));
+      repeat (offset) @(posedge pclk);
+      core_reset_pulse();
+      stream_abort = 0;
+      released = $realtime;
+      check_status(32'h0, BUSY, "after a core reset over a START");
+      wait_after(released, 5.0 * PCLK_PERIOD);
+      command_start(1'b1, "5 pclk cycles after rst_n rises");
+      core_reset_pulse();
+      stream_abort = 0;
+      repeat (8) @(posedge pclk);
+      check_status(32'h0, STATUS_ALL, "after a core reset over a START");
+    end
+  endtask
+
+  // rst_n swept over a configuration crossing
+  task automatic core_reset_over_config();
+    realtime released;
+    for (int offset = 0; offset <= 12; offset++) begin
+      apb_write(ADDR_LAMBDA, 32'(lambda ^ 8'hC3));
+      apb_write(ADDR_CONTROL, 32'((edge_clamp ^ 1) * 256));
+      repeat (14) @(posedge pclk);
+      apb_write(ADDR_CONTROL, 32'(edge_clamp * 256));
+      apb_write(ADDR_LAMBDA, 32'(lambda));
+      repeat (offset) @(posedge pclk);
+      core_reset_pulse();
+      stream_abort = 0;
+      released = $realtime;
+      wait_after(released, 5.0 * PCLK_PERIOD);
+      command_start(1'b1, "5 pclk cycles after rst_n rises");
+      run_stream(1);
+      wait_results();
+    end
+    core_reset_pulse();
+    stream_abort = 0;
+    repeat (8) @(posedge pclk);
+  endtask
+
+  // presetn swept over a configuration write
+  task automatic apb_reset_idle();
+    single_beats();
+    repeat (6) @(posedge pclk);
+    for (int offset = 0; offset <= 12; offset++) begin
+      apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+      apb_write(ADDR_LAMBDA, 32'(lambda));
+      repeat (offset) @(posedge pclk);
+      apb_reset_pulse();
+      check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, "first access after presetn", 1'b1);
+      repeat (6) @(posedge pclk);
+      check_status(REF_DROPPED | CUR_DROPPED, STATUS_ALL, "after presetn alone");
+    end
+    check_reset_values("after presetn alone");
+  endtask
+
+  // presetn swept over a START crossing
+  task automatic apb_reset_over_start();
+    logic [31:0] data;
+    for (int offset = 0; offset <= 12; offset++) begin
+      apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+      command_start(1'b1, $sformatf("before presetn %0d cycles later", offset));
+      repeat (offset) @(posedge pclk);
+      apb_reset_pulse();
+      repeat (6) @(posedge pclk);
+
+      // A START overtaken by presetn may be lost, but one that has taken effect runs on
+      apb_read(ADDR_STATUS, data);
+      if (offset >= 5 && data[0] !== 1'b1)
+        fail($sformatf("frame lost by presetn %0d pclk cycles after START", offset));
+      core_reset_pulse();
+      stream_abort = 0;
+      repeat (8) @(posedge pclk);
+      check_status(32'h0, STATUS_ALL, "after presetn over a START and a core reset");
+      apb_reset_pulse();
+      repeat (6) @(posedge pclk);
+      check_status(32'h0, STATUS_ALL, "after presetn in idle");
+    end
+  endtask
+
+  // presetn alone during a frame, before the next macroblock starts
+  task automatic apb_reset_mid_frame();
+    configure_frame();
+    command_start(1'b1, "of the frame");
+    fork
+      run_stream(mb_count);
+      begin
+        while (mb_first[0] < 0)
+          @(negedge clk);
+        cur_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+        repeat (20 + random_below(600)) @(negedge clk);
+
+        // Abandon a STATUS read in its access phase
+        @(negedge pclk);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+        apb_paddr   = ADDR_STATUS;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        #(PCLK_PERIOD / 4.0);
+        apb_reset_assert();
+        #(RESET_NS - PCLK_PERIOD);
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        #(PCLK_PERIOD + random_below(1000) / 100.0);
+        presetn = 1'b1;
+        check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, "first access after presetn", 1'b1);
+        check_register(ADDR_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "after presetn mid frame");
+        check_register(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "after presetn mid frame");
+        check_status(BUSY, STATUS_ALL, "after presetn mid frame");
+        cur_not_before = clk_edges;
+      end
+    join
+    wait_results();
+    repeat (4) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "after the frame that outlived presetn");
+    repeat (20) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "long after the frame");
+  endtask
+
+  // Both resets during a frame, then a whole frame from a clean start
+  task automatic both_resets_mid_frame();
+    configure_frame();
+
+    // Back-to-back STARTs: BUSY covers the first on its way
+    command_start(1'b1, "of the frame", 1'b1);
+    command_start(1'b0, "right behind an accepted START");
+    fork
+      run_stream(mb_count);
+      begin
+        while (clk_edges < start_edge + 20 + random_below(3000))
+          @(negedge clk);
+        random_delay();
+        core_reset_assert();
+        apb_reset_assert();
+        #(RESET_NS - 2.0 * clk_period);
+        stream_abort = 1;
+        #(2.0 * clk_period);
+        rst_n   = 1'b1;
+        presetn = 1'b1;
+      end
+    join
+    stream_abort = 0;
+    fork
+      check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after both resets", 1'b1);
+      beats_after_core_reset();
+    join
+    repeat (8) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "after both resets mid frame");
+    check_reset_values("after both resets mid frame");
+
+    configure_frame();
+    command_start(1'b1, "of the last frame");
+    fork
+      run_stream(mb_count);
+      status_while_running(mb_count - 1);
+    join
+    wait_results();
+    check_frame_end(1'b1);
+  endtask
+
+  task automatic run_resets();
+    if (lambda == int'(LAMBDA_RESET))
+      $display("note: the case uses the reset value of lambda, so a lost configuration shows no mismatch");
+    if (mb_count != width_mb * height_mb) begin
+      fail("the resets test needs a case that runs its whole frame");
+      return;
+    end
+    reset_registers_part();
+    configure_frame();
+    core_reset_mid_frame();
+    core_reset_over_start();
+    core_reset_over_config();
+    apb_reset_idle();
+    apb_reset_over_start();
+    apb_reset_mid_frame();
+    both_resets_mid_frame();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    real watchdog_ns;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    random_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h6A09_E667;
+    if (random_state == 0)
+      random_state = 32'h1;
+
+    case (test_name)
+      "smoke", "workload", "edges", "splits", "subpel": case_name = test_name;
+      "early_strip", "config_late":                     case_name = "subpel";
+      "resets":                                         case_name = "splits_l64";
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    $display("test %s, case %s, seed %0d", test_name, case_name, seed);
+    if (II == 0) begin
+      fail($sformatf("no initiation interval for SAD_CANDIDATES %0d", SAD_CANDIDATES));
+      finish_run();
+    end
+
+    load_case(case_name);
+    ref_gaps = test_name == "splits" || test_name == "subpel" || test_name == "config_late";
+    start_clocks();
+
+    watchdog_ns = 200_000.0 + 3.0 * clk_period * (mb_count * II + height_mb * 2_000 + 4_000);
+    if (test_name == "resets")
+      watchdog_ns = watchdog_ns + 40.0 * clk_period * 4_000;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "early_strip": run_early_strip();
+      "config_late": run_config_late();
+      "resets":      run_resets();
+      default:       run_case();
+    endcase
+    finish_run();
+  end
+
+endmodule

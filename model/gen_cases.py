@@ -207,7 +207,11 @@ CASES = {
     "workload": case_workload,
 }
 
-N3_CASES = ("smoke", "splits")
+# The engine is built with SAD_CANDIDATES = 3, the value nearest the planned
+# cell count. Two cases are also kept at N = 4 to hold the region table of
+# another N to the model.
+ENGINE_N = 3
+OTHER_N_CASES = ("smoke", "splits")
 
 
 # ============================================================================
@@ -343,7 +347,7 @@ def generate(name, n, root):
     results = model.run_frame(ref_beats, current_beats, width, height,
                               spec["lambda"], n, count, records)
 
-    directory = os.path.join(root, name if n == 4 else "n%d_%s" % (n, name))
+    directory = os.path.join(root, name if n == ENGINE_N else "n%d_%s" % (n, name))
     os.makedirs(directory, exist_ok=True)
     setup = [width, height, spec["lambda"], count, 0, n]
     write_hex(os.path.join(directory, "setup.hex"), setup, 1,
@@ -363,14 +367,14 @@ def generate(name, n, root):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases.")
-    parser.add_argument("--n", type=int, default=4, choices=(3, 4, 5, 6),
+    parser.add_argument("--n", type=int, default=ENGINE_N, choices=(3, 4, 5, 6),
                         help="SAD_CANDIDATES")
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
 
-    names = args.cases or (list(CASES) if args.n == 4 else list(N3_CASES))
+    names = args.cases or (list(CASES) if args.n == ENGINE_N else list(OTHER_N_CASES))
     for name in names:
         if name not in CASES:
             parser.error("unknown case %s" % name)

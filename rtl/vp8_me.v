@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vp8_me #(
-  parameter SAD_CANDIDATES = 4
+  parameter SAD_CANDIDATES = 3
 ) (
   input         clk,
   input         rst_n,

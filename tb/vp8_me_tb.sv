@@ -11,7 +11,7 @@ module vp8_me_tb;
   // ==========================================================================
 
   // Default of vp8_me, which the bench never overrides
-  localparam int SAD_CANDIDATES = 4;
+  localparam int SAD_CANDIDATES = 3;
 
   localparam int LATENCY      = 1200;
   localparam int RESULT_BEATS = 6;

@@ -139,21 +139,30 @@ module me_rate_constants (
   wire [2:0] zero_index = index[2:0] - 3'd1;
   wire [2:0] new_index = index[2:0] - 3'd7;
 
+  // Every function is evaluated outside the branches, because a function
+  // called in only some branches leaves its arguments as latches in the
+  // slang front end.
+  wire [8:0] split_type_rate = type_rate(split_index);
+  wire [8:0] left_rate       = option_rate(2'd0, left_index);
+  wire [8:0] above_rate      = option_rate(2'd1, above_index);
+  wire [8:0] zero_rate       = option_rate(2'd2, zero_index);
+  wire [8:0] new_rate        = option_rate(2'd3, new_index);
+
   always @* begin
     if (index < 5'd3)
       constant_rate = {1'b0, (index == 5'd0) ? rate_zero : (index == 5'd1) ? rate_nearest : rate_near};
     else if (index < 5'd7)
-      constant_rate = {1'b0, rate_split} + type_rate(split_index);
+      constant_rate = {1'b0, rate_split} + split_type_rate;
     else if (index < 5'd12)
-      constant_rate = option_rate(2'd0, left_index);
+      constant_rate = left_rate;
     else if (index < 5'd17)
-      constant_rate = option_rate(2'd1, above_index);
+      constant_rate = above_rate;
     else if (index < 5'd22)
-      constant_rate = option_rate(2'd2, zero_index);
+      constant_rate = zero_rate;
     else if (index == 5'd22)
       constant_rate = {1'b0, rate_new};
     else
-      constant_rate = option_rate(2'd3, new_index);
+      constant_rate = new_rate;
   end
 
   // --------------------------------------------------------------------------

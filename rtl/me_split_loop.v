@@ -81,7 +81,7 @@ module me_split_loop (
       busy <= 1'b1;
       step <= 6'd0;
     end else if (busy) begin
-      if (step == 6'd34)
+      if (step == 6'd35)
         busy <= 1'b0;
       step <= step + 6'd1;
     end
@@ -145,6 +145,16 @@ module me_split_loop (
         upper_result = result[n][12:0];
   end
 
+  // Functions are evaluated outside the case branches, because a function
+  // called in only some branches leaves its argument as a latch in the
+  // slang front end.
+  wire [19:0] result_16_quarter = quarter(result[16][12:0]);
+  wire [19:0] result_18_quarter = quarter(result[18][12:0]);
+  wire [19:0] result_20_quarter = quarter(result[20][12:0]);
+  wire [19:0] result_21_quarter = quarter(result[21][12:0]);
+  wire [19:0] result_22_quarter = quarter(result[22][12:0]);
+  wire [19:0] upper_quarter     = quarter(upper_result);
+
   always @* begin
     left_0 = 20'd0;
     above = 20'd0;
@@ -152,19 +162,19 @@ module me_split_loop (
       5'd0, 5'd4, 5'd8, 5'd12: left_0 = left_in ? left_blocks[20*d1_p[3:2] +: 20] : 20'd0;
       5'd16, 5'd18, 5'd20:     left_0 = left_in ? left_blocks[19:0] : 20'd0;
       5'd17, 5'd22:            left_0 = left_in ? left_blocks[59:40] : 20'd0;
-      5'd19:                   left_0 = quarter(result[18][12:0]);
-      5'd21:                   left_0 = quarter(result[20][12:0]);
-      5'd23:                   left_0 = quarter(result[22][12:0]);
+      5'd19:                   left_0 = result_18_quarter;
+      5'd21:                   left_0 = result_20_quarter;
+      5'd23:                   left_0 = result_22_quarter;
       default:                 left_0 = 20'd0;
     endcase
     case (d1_p)
       5'd0, 5'd1, 5'd2, 5'd3:  above = above_in ? above_blocks[20*d1_p[1:0] +: 20] : 20'd0;
       5'd16, 5'd18, 5'd20:     above = above_in ? above_blocks[19:0] : 20'd0;
       5'd19, 5'd21:            above = above_in ? above_blocks[59:40] : 20'd0;
-      5'd17:                   above = quarter(result[16][12:0]);
-      5'd22:                   above = quarter(result[20][12:0]);
-      5'd23:                   above = quarter(result[21][12:0]);
-      default:                 above = quarter(upper_result);
+      5'd17:                   above = result_16_quarter;
+      5'd22:                   above = result_20_quarter;
+      5'd23:                   above = result_21_quarter;
+      default:                 above = upper_quarter;
     endcase
   end
 
@@ -229,6 +239,20 @@ module me_split_loop (
     end
   end
 
+  // NEW costs of the five contexts, which need no neighbour vector
+  reg [84:0]  new_cost;
+  reg [14:0]  new_part;
+  reg         fraction_carry;
+  integer     k;
+
+  always @* begin
+    for (k = 0; k < 5; k = k + 1) begin
+      new_part = new_weight[15*k +: 15];
+      fraction_carry = ({1'b0, d1_record[107:103]} + {1'b0, new_part[4:0]}) > 6'd31;
+      new_cost[17*k +: 17] = {1'b0, d1_record[102:87]} + {7'd0, new_part[14:5]} + {16'd0, fraction_carry};
+    end
+  end
+
   reg         d2_valid;
   reg [4:0]   d2_p;
   reg         d2_chain;
@@ -240,8 +264,7 @@ module me_split_loop (
   reg [14:0]  d2_above_sad;
   reg [1:0]   d2_above_index;
   reg [14:0]  d2_zero_sad;
-  reg [15:0]  d2_first_key;
-  reg [4:0]   d2_first_fraction;
+  reg [84:0]  d2_new_cost;
   reg [38:0]  d2_vector;
 
   always @(posedge clk or negedge rst_n) begin
@@ -262,8 +285,7 @@ module me_split_loop (
     d2_above_sad <= above_sad;
     d2_above_index <= above_index;
     d2_zero_sad <= zero_sad;
-    d2_first_key <= d1_record[102:87];
-    d2_first_fraction <= d1_record[107:103];
+    d2_new_cost <= new_cost;
     d2_vector <= held_vector;
   end
 
@@ -273,18 +295,14 @@ module me_split_loop (
 
   reg [271:0] option_cost;
   reg [2:0]   sub_context;
-  reg [14:0]  new_part;
-  reg         fraction_carry;
 
   always @* begin
     for (c = 0; c < 4; c = c + 1) begin
       sub_context = d2_context[3*c +: 3];
-      new_part = new_weight[15*sub_context +: 15];
-      fraction_carry = ({1'b0, d2_first_fraction} + {1'b0, new_part[4:0]}) > 6'd31;
       option_cost[68*c +: 17] = {2'b00, d2_left_sad[15*c +: 15]} + {7'd0, left_weight[10*sub_context +: 10]};
       option_cost[68*c + 17 +: 17] = {2'b00, d2_above_sad} + {7'd0, above_weight[10*sub_context +: 10]};
       option_cost[68*c + 34 +: 17] = {2'b00, d2_zero_sad} + {7'd0, zero_weight[10*sub_context +: 10]};
-      option_cost[68*c + 51 +: 17] = {1'b0, d2_first_key} + {7'd0, new_part[14:5]} + {16'd0, fraction_carry};
+      option_cost[68*c + 51 +: 17] = d2_new_cost[17*sub_context +: 17];
     end
   end
 
@@ -411,21 +429,34 @@ module me_split_loop (
   wire [1:0]  picked_split = split_of(d4_p);
 
   reg  [17:0] sum [0:3];
+  reg         add_valid;
+  reg  [16:0] add_cost;
+  reg  [1:0]  add_split;
   integer     t;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       left_choice <= 2'd0;
+      add_valid <= 1'b0;
       for (t = 0; t < 4; t = t + 1)
         sum[t] <= 18'd0;
     end else if (start) begin
       left_choice <= 2'd0;
+      add_valid <= 1'b0;
       for (t = 0; t < 4; t = t + 1)
         sum[t] <= 18'd0;
-    end else if (d4_valid) begin
-      left_choice <= picked_index;
-      sum[picked_split] <= sum[picked_split] + {1'b0, picked_cost};
+    end else begin
+      add_valid <= d4_valid;
+      if (d4_valid)
+        left_choice <= picked_index;
+      if (add_valid)
+        sum[add_split] <= sum[add_split] + {1'b0, add_cost};
     end
+  end
+
+  always @(posedge clk) begin
+    add_cost <= picked_cost;
+    add_split <= picked_split;
   end
 
   genvar g;
@@ -460,11 +491,11 @@ module me_split_loop (
   reg [1:0]  pair_split_1;
 
   always @(posedge clk) begin
-    if (step == 6'd32) begin
+    if (step == 6'd33) begin
       for (t = 0; t < 4; t = t + 1)
         total[t] <= sum[t] + {8'd0, split_weight[10*t +: 10]};
     end
-    if (step == 6'd33) begin
+    if (step == 6'd34) begin
       pair_split_0 <= (total[1] < total[0]) ? 2'd1 : 2'd0;
       pair_cost_0 <= (total[1] < total[0]) ? total[1] : total[0];
       pair_split_1 <= (total[3] < total[2]) ? 2'd3 : 2'd2;
@@ -478,8 +509,8 @@ module me_split_loop (
       cost_split <= 18'd0;
       done <= 1'b0;
     end else begin
-      done <= busy & (step == 6'd34);
-      if (busy && step == 6'd34) begin
+      done <= busy & (step == 6'd35);
+      if (busy && step == 6'd35) begin
         best_split <= (pair_cost_1 < pair_cost_0) ? pair_split_1 : pair_split_0;
         cost_split <= (pair_cost_1 < pair_cost_0) ? pair_cost_1 : pair_cost_0;
       end

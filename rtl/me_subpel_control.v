@@ -52,7 +52,7 @@ module me_subpel_control #(
   reg [1:0]  request_index;
   reg [2:0]  return_index;
   reg [2:0]  result_index;
-  reg [3:0]  sad_count;
+  reg        reads_pending;
   reg [19:0] diagonal;
   reg        winner_valid;
 
@@ -172,7 +172,6 @@ module me_subpel_control #(
       request_index <= 2'd0;
       return_index <= 3'd0;
       result_index <= 3'd0;
-      sad_count <= 4'd0;
       diagonal <= 20'd0;
       first_vector <= 20'd0;
       first_cost <= 17'd0;
@@ -181,13 +180,15 @@ module me_subpel_control #(
       sub_request <= 1'b0;
       sub_vector <= 20'd0;
       search_done <= 1'b0;
+      reads_pending <= 1'b0;
       refine_done <= 1'b0;
     end else begin
-      search_done <= sub_valid & (sad_count == 4'd9);
+      search_done <= reads_pending & sub_ready & ~sub_request;
+      if (reads_pending & sub_ready & ~sub_request)
+        reads_pending <= 1'b0;
       refine_done <= 1'b0;
 
       if (sub_valid) begin
-        sad_count <= sad_count + 4'd1;
         return_index <= (return_index == 3'd4) ? 3'd0 : return_index + 3'd1;
       end
 
@@ -211,8 +212,7 @@ module me_subpel_control #(
             request_index <= 2'd0;
             return_index <= 3'd0;
             result_index <= 3'd0;
-            sad_count <= 4'd0;
-            sub_request <= 1'b1;
+                  sub_request <= 1'b1;
             sub_vector <= axial(winner_vector, 2'd0, 1'b1);
           end
         end
@@ -238,9 +238,14 @@ module me_subpel_control #(
           end
         end
 
+        // The window is released once the last candidate's reads are issued,
+        // which the reader shows by raising sub_ready again. Waiting for its
+        // SAD would hold the oldest slot past the next strip's earliest start
+        // at N = 3.
         DIAGONAL: begin
           if (sub_ready) begin
             sub_request <= 1'b0;
+            reads_pending <= ~half;
             state <= WAIT_LAST;
           end
         end

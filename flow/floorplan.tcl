@@ -1,0 +1,241 @@
+# ==============================================================================
+# floorplan.tcl  Outline, memories, keep-outs and pins
+# ==============================================================================
+
+source flow/common.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_timing_views
+read_verilog $build_dir/synth/$design.v
+link_design $design
+read_constraints
+source $rc_settings
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Memories by role
+# ------------------------------------------------------------------------------
+
+set memories [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+
+proc memories_named {pattern} {
+  set found [lmap inst $::memories {
+    if {![string match $pattern [$inst getName]]} continue
+    set inst
+  }]
+  lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+set banks    [memories_named *u_bank_*]
+set coarse   [memories_named *u_coarse*]
+set currents [memories_named *u_current_*]
+set aboves   [memories_named *u_above_*]
+if {[llength $banks] != 8 || [llength $coarse] != 1 || [llength $currents] != 2
+    || [llength $aboves] != 2 || [llength $memories] != 13} {
+  error "floorplan expects 8 banks, 1 coarse, 2 current and 2 above-row memories"
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  list [um [$master getWidth]] [um [$master getHeight]]
+}
+
+lassign [size_of [lindex $banks 0]]    bank_width bank_height
+lassign [size_of [lindex $coarse 0]]   coarse_width coarse_height
+lassign [size_of [lindex $currents 0]] current_width current_height
+lassign [size_of [lindex $aboves 0]]   above_width above_height
+
+# ------------------------------------------------------------------------------
+# Outline from the netlist's area
+# ------------------------------------------------------------------------------
+
+# Flops are counted at their scan twin's area, since the swap follows the
+# floorplan.
+set cell_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[dict exists $scan_twins [$master getName]]} {
+    set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+    set scan_growth [expr {$scan_growth + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+  }
+}
+
+set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+set core_height [expr {$core_area / $core_width}]
+
+# The memory rows and the bank stacks set the least outline.
+set north_height [expr {max($coarse_height, $above_height)}]
+set stack_height [expr {4 * $bank_height + 2 * $bank_channel + $bank_gap}]
+set least_width [expr {max($coarse_width + 2 * $above_width + 2 * $macro_spacing,
+                           2 * $current_width + $south_window)}]
+set least_height [expr {$north_height + $stack_height + $current_height + 4 * $macro_halo}]
+if {$core_width < $least_width || $core_height < $least_height} {
+  puts "Floorplan: the memories need a core of at least [format %.1f $least_width] x [format %.1f $least_height] um"
+  set core_width [expr {max($core_width, $least_width)}]
+  set core_height [expr {max($core_area / $core_width, $least_height)}]
+}
+
+set site [[lindex [$db getLibs] 0] findSite CoreSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set sites [expr {int(ceil($core_width / $site_width))}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+
+puts [format "Floorplan: cells %.0f um2, scan growth %.0f um2, memories %.0f um2" $cell_area $scan_growth $macro_area]
+puts [format "Floorplan: core %.2f x %.2f um, %d rows of %d sites" \
+  [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]
+
+initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site CoreSite
+
+dict for {layer pitches} $track_pitches {
+  lassign $pitches x_pitch y_pitch
+  make_tracks $layer -x_pitch $x_pitch -y_pitch $y_pitch -x_offset 0 -y_offset 0
+}
+align_tracks
+
+set core [$block getCoreArea]
+set core_left   [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right  [um [$core xMax]]
+set core_top    [um [$core yMax]]
+set core_centre [expr {($core_left + $core_right) / 2}]
+set die [$block getDieArea]
+set die_top   [um [$die yMax]]
+set die_right [um [$die xMax]]
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+
+proc place_memory {inst x y orientation} {
+  set grid [expr {double([[[ord::get_db] getTech] getManufacturingGrid]) / [dbu 1]}]
+  set x [expr {round($x / $grid) * $grid}]
+  set y [expr {round($y / $grid) * $grid}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set halo [dbu $::macro_halo]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# North edge: both above-row memories in the north-east corner, the coarse
+# memory to their west, all in R0 with their pins facing the north band.
+set x [expr {$core_right - $above_width}]
+foreach inst [lreverse $aboves] {
+  place_memory $inst $x [expr {$core_top - $above_height}] R0
+  set x [expr {$x - $macro_spacing - $above_width}]
+}
+set x [expr {$x + $above_width - $coarse_width}]
+place_memory [lindex $coarse 0] $x [expr {$core_top - $coarse_height}] R0
+
+# South edge: both current memories in MX, pins facing north, either side of
+# the south-centre pin window.
+place_memory [lindex $currents 0] [expr {$core_centre - $south_window / 2 - $current_width}] $core_bottom MX
+place_memory [lindex $currents 1] [expr {$core_centre + $south_window / 2}] $core_bottom MX
+
+# Window banks: two stacks of four at the west and east ends of the middle
+# band, centred between the memory rows. In each stack a lower bank in MX and
+# an upper bank in R0 face each other across a channel; the two pairs stand
+# back to back.
+set band_bottom [expr {$core_bottom + $current_height + $macro_halo}]
+set band_top [expr {$core_top - $north_height - $macro_halo}]
+set stack_bottom [expr {$band_bottom + ($band_top - $band_bottom - $stack_height) / 2}]
+set stack_top [expr {$stack_bottom + $stack_height}]
+set pair_offsets [list 0.0 [expr {$bank_height + $bank_channel}] \
+                       [expr {2 * $bank_height + $bank_channel + $bank_gap}] \
+                       [expr {3 * $bank_height + 2 * $bank_channel + $bank_gap}]]
+set stacks [list [lrange $banks 0 3] $core_left [lrange $banks 4 7] [expr {$core_right - $bank_width}]]
+
+foreach {stack x} $stacks {
+  foreach inst $stack offset $pair_offsets orientation {MX R0 MX R0} {
+    place_memory $inst $x [expr {$stack_bottom + $offset}] $orientation
+  }
+
+  # Bank channels keep room for the capture, address and write registers
+  # and their routes; the gap between the pairs takes no cells.
+  foreach lower {0 2} {
+    set channel_bottom [expr {$stack_bottom + [lindex $pair_offsets $lower] + $bank_height + $macro_halo}]
+    set channel_top [expr {$stack_bottom + [lindex $pair_offsets [expr {$lower + 1}]] - $macro_halo}]
+    create_blockage -region [list $x $channel_bottom [expr {$x + $bank_width}] $channel_top] \
+      -max_density $channel_density
+  }
+  set gap_bottom [expr {$stack_bottom + [lindex $pair_offsets 1] + $bank_height}]
+  create_blockage -region [list $x $gap_bottom [expr {$x + $bank_width}] [expr {$gap_bottom + $bank_gap}]]
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $least_row_width
+
+# Every memory lies inside the core, on the grid, and clear of the others.
+set grid [[$db getTech] getManufacturingGrid]
+foreach inst $memories {
+  set box [[$inst getBBox] getBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "memory [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "memory [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $memories {
+    if {$other ne $inst && [$box overlaps [[$other getBBox] getBox]]} {
+      error "memories [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pins by interface
+# ------------------------------------------------------------------------------
+
+proc ports_named {args} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $args {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  lsort -dictionary $found
+}
+
+proc edge_span {low high} {
+  format "%.2f-%.2f" [expr {$low + $::pin_margin}] [expr {$high - $::pin_margin}]
+}
+
+# West: reference rows in the north band, current macroblock in the south band.
+set_io_pin_constraint -pin_names [ports_named ref_*] \
+  -region left:[edge_span $stack_top $die_top]
+set_io_pin_constraint -pin_names [ports_named cur_*] \
+  -region left:[edge_span 0 $stack_bottom]
+
+# East: results in the north band, below the north-east memory.
+set_io_pin_constraint -pin_names [ports_named res_*] \
+  -region right:[edge_span $stack_top [expr {$core_top - $above_height - $macro_halo}]]
+
+# South centre: APB, clocks, resets and scan between the current memories.
+set south_ports [ports_named apb_* scan_* clk rst_n pclk presetn]
+set_io_pin_constraint -pin_names $south_ports \
+  -region bottom:[edge_span [expr {$core_centre - $south_window / 2}] [expr {$core_centre + $south_window / 2}]]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage floorplan

@@ -1,0 +1,126 @@
+# ==============================================================================
+# settings.tcl  Layout settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design and kit views
+# ------------------------------------------------------------------------------
+
+set design          vp8_me
+set func_sdc        constraints/vp8_me_func.sdc
+
+set platform_dir    $env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir        $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef        $platform_dir/lef/sg13g2_tech.lef
+set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib_slow   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set rc_settings     $platform_dir/setRC.tcl
+
+set macro_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+# The platform's copy of a memory view goes first, as the sign-off takes it.
+proc kit_view {kind master suffix} {
+  foreach folder [list $::platform_dir $::sram_dir] {
+    set path $folder/$kind/$master$suffix
+    if {[file exists $path]} {
+      return $path
+    }
+  }
+  error "no $kind view of $master"
+}
+
+set macro_lefs      [lmap master $macro_masters {kit_view lef $master .lef}]
+set macro_libs_slow [lmap master $macro_masters {kit_view lib $master _slow_1p08V_125C.lib}]
+set macro_libs_fast [lmap master $macro_masters {kit_view lib $master _fast_1p32V_m55C.lib}]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set utilization      0.52       ;# cells with scan flops plus macros over the core
+set aspect           1.6        ;# core width over height
+set core_margin      10.0       ;# die edge to core edge, um
+
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+set macro_halo       5.0        ;# rows kept clear around every memory, um
+set least_row_width  30.0       ;# shorter row pieces beside memories are dropped, um
+set bank_channel     80.0       ;# between the pin edges of a facing bank pair, um
+set bank_gap         20.0       ;# between bank pairs standing back to back, um
+set channel_density  50         ;# largest cell density in a bank channel, percent
+set macro_spacing    20.0       ;# between memories along the north edge, um
+set south_window     240.0      ;# south-centre pin window between the current memories, um
+set pin_margin       10.0       ;# pins kept this far from a macro or a corner, um
+
+set pin_layer_horizontal Metal3 ;# west and east edges
+set pin_layer_vertical   Metal2 ;# south edge
+
+# Tracks on the cells' own grid (0.48 um in x, 0.42 um in y).
+set track_pitches {
+  Metal1 {0.48 0.42}
+  Metal2 {0.48 0.42}
+  Metal3 {0.48 0.42}
+  Metal4 {0.48 0.42}
+  Metal5 {0.48 0.42}
+  TopMetal1 {2.28 2.28}
+  TopMetal2 {4.0 4.0}
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width          0.44
+set macro_strap_width   1.8     ;# Metal5 over the memories' Metal4 supply pins
+set macro_strap_pitch   15.0
+set macro_strap_offset  2.0
+set top_strap_width     2.2     ;# TopMetal1, vertical, the block's supply pins
+set top_strap_pitch     75.6
+set top_strap_offset    13.6
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Cells that placement and repair may not use: clock gates and keepers stay
+# as instantiated, and the antenna diode is placed by the router.
+set dont_use_cells {
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_antennanp
+  sg13g2_dfrbp_2
+  sg13g2_sdfbbp_1
+}
+
+# Signals route on Metal2 to Metal5; Metal1 carries the cells' pins and rails.
+set signal_layers       Metal2-Metal5
+set layer_adjustments {
+  Metal2 0.30
+  Metal3 0.25
+  Metal4 0.15
+  Metal5 0.15
+}
+set place_density       0.60
+set place_seed          1
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set core_chains         7       ;# chains 0 to 6 on clk
+set apb_chain           7       ;# chain 7 on pclk
+set chain_band          15.0    ;# height of a band that a chain crosses in one sweep, um
+set scan_out_buffer     sg13g2_buf_2
+set asynchronous_ports  {rst_n presetn scan_mode}

@@ -360,25 +360,31 @@ split flag and blocks 3, 7, 11 and 15 are kept in registers.
 ----------
 
 Every phase has a fixed length, counted from t = 0, the first current beat.
-The following table gives the budget at N = 4 (and at N = 3 where it
-differs).
+The engine is built with N = 3. The following table gives each phase at
+N = 3 as measured in simulation of the workload run, with the planned budget
+at N = 4 for comparison.
 
-============== =================================================== ============ =============
-Phase          Work                                                Cycles       Ends by t
-============== =================================================== ============ =============
-Load           32 current beats, coarse line buffer prefill        64           64
-Coarse         11 coarse rows of 12 words, 21 positions at 2 a     140          204
+============== =================================================== ============= ============
+Phase          Work                                                Ends at t     Budget N = 4
+                                                                   (N = 3)
+============== =================================================== ============= ============
+Load           32 current beats, coarse line buffer prefill        64            64
+Coarse         11 coarse rows of 12 words, 21 positions at 2 a     202           204
                cycle, 12 cycles a row
-Full sample    9 (13) interleaved group pairs of 32 cycles, fill   300 (430)    504 (634)
-Sub sample     10 candidates of 42 cycles, four pipeline drains    470          974 (1,104)
-Decision       split loops, mode choice                            about 70     about 1,050
-Result         six beats                                           6            1,206
-============== =================================================== ============ =============
+Predictors     near-vector search and rates, in parallel           92            before 204
+Full sample    13 (9 at N = 4) interleaved group pairs of 32       626           504
+               cycles, with fill
+Sub sample     10 candidates of 42 cycles, four pipeline drains    1,116         974
+Decision       split loops run beside the sub-sample phase, then   before 1,198  about 1,050
+               mode choice and final vectors
+Result         six beats                                           1,206         1,206
+============== =================================================== ============= ============
 
-The window is released when the sub-sample phase ends, which must be no
-later than II + 64, the earliest start of the strip that reuses its oldest
-slot. The initiation interval is therefore 1,024 cycles for N = 4 to 6 and
-1,056 for N = 3.
+The window is released when the reads of the last sub-sample candidate have
+been issued (t = 1,116 at N = 3). This must be no later than II + 64, the
+earliest start of the strip that reuses the oldest slot, which is 1,120 at
+N = 3. The initiation interval is therefore 1,024 cycles for N = 4 to 6 and
+1,056 for N = 3, and at N = 3 the margin is four cycles.
 
 5.2 Pipeline rules
 ------------------
@@ -522,7 +528,8 @@ pred_valid            1            Predictors valid, before the full-sample phas
 sub_request           1            Request reads for a candidate
 sub_vector            20           Candidate vector {y, x}, quarter samples
 sub_ready             1            From the window manager: a request can be taken
-search_done           1            Pulse to the sequencer when the last sub-sample SAD returns
+search_done           1            Pulse to the sequencer once the reads of the last sub-sample
+                                   candidate are issued
 ===================== ============ ============================================================
 
 7. Floorplan and clocking

@@ -5,10 +5,13 @@
 include = "signoff/vp8_me.limits.toml"
 design  = "design.json"
 
+[vars]
+build = "build"                    # another build folder: -D build=FOLDER
+
 [files]
-synth = "build/synth/vp8_me.v"
-def   = "build/final/vp8_me.def"
-gds   = "build/final/vp8_me.gds"
+synth = "$build/synth/vp8_me.v"
+def   = "$build/final/vp8_me.def"
+gds   = "$build/final/vp8_me.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

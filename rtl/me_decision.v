@@ -432,7 +432,9 @@ module me_decision #(
   // Trackers
   // ==========================================================================
 
-  wire [24*123-1:0] records;
+  wire [9*123-1:0] records;
+  wire             read_select;
+  wire [1:0]       read_row;
 
   me_tracker #(
     .LANES (LANES)
@@ -450,6 +452,8 @@ module me_decision #(
     .offer_large_sad (offer_large_sad),
     .offer_large_key (offer_large_key),
     .offer_fraction  (offer_fraction),
+    .read_select     (read_select),
+    .read_row        (read_row),
     .records         (records)
   );
 
@@ -511,6 +515,8 @@ module me_decision #(
     .scan_mode    (scan_mode),
     .start        (stream_done),
     .records      (records),
+    .read_select  (read_select),
+    .read_row     (read_row),
     .left_blocks  (left_blocks),
     .left_in      (context_x != 8'd0),
     .above_blocks (above_blocks),

@@ -18,7 +18,9 @@ module me_tracker #(
   input  [75*LANES-1:0]      offer_large_sad,
   input  [80*LANES-1:0]      offer_large_key,
   input  [5*LANES-1:0]       offer_fraction,
-  output [24*123-1:0]        records
+  input                      read_select,
+  input  [1:0]               read_row,
+  output [9*123-1:0]         records
 );
 
   // Record of a partition: {zero sad 15, fraction 5, first key 16,
@@ -28,21 +30,31 @@ module me_tracker #(
   genvar p;
   genvar l;
 
-  // The 8x8 sums are 14 bits wide in their 15-bit sum slots
+  // Every lane carries the band of the same slot, so lane 0 stands for all.
+  // The 8x8 sums are 14 bits wide in their 15-bit sum slots.
+  wire [1:0] band = offer_band[1:0];
+
   generate
     for (l = 0; l < LANES; l = l + 1) begin : g_unused
       wire [3:0] unused_bits = {offer_large_sad[75*l + 29], offer_large_sad[75*l + 14],
                                 offer_large_key[80*l + 31], offer_large_key[80*l + 15]};
     end
+    if (LANES > 1) begin : g_unused_band
+      wire [2*LANES-3:0] unused_band = offer_band[2*LANES-1:2];
+    end
   endgenerate
 
+  // Rows are read by band while candidates arrive and by the split loop
+  // afterwards, when no offer comes.
+  wire [1:0] block_row = read_select ? read_row : band;
+  wire [1:0] pair_row = {1'b0, read_select ? read_row[0] : band[1]};
+
   // --------------------------------------------------------------------------
-  // 4x4 blocks, fed by the band of their block row
+  // 4x4 blocks, one list per block column, rows by band
   // --------------------------------------------------------------------------
 
   generate
-    for (p = 0; p < 16; p = p + 1) begin : g_block
-      wire [LANES-1:0]    offer;
+    for (p = 0; p < 4; p = p + 1) begin : g_block
       wire [12*LANES-1:0] sad;
       wire [13*LANES-1:0] key;
       wire [2:0]          held_valid;
@@ -52,24 +64,23 @@ module me_tracker #(
       wire [4:0]          first_fraction;
       wire [11:0]         zero_sad;
 
-      localparam ROW = p / 4;
-
       for (l = 0; l < LANES; l = l + 1) begin : g_lane
-        assign offer[l] = offer_valid[l] & (offer_band[2*l +: 2] == ROW[1:0]);
-        assign sad[12*l +: 12] = offer_block_sad[48*l + 12*(p % 4) +: 12];
-        assign key[13*l +: 13] = offer_block_key[52*l + 13*(p % 4) +: 13];
+        assign sad[12*l +: 12] = offer_block_sad[48*l + 12*p +: 12];
+        assign key[13*l +: 13] = offer_block_key[52*l + 13*p +: 13];
       end
 
       me_held_list #(
         .DEPTH     (3),
         .SAD_WIDTH (12),
-        .LANES     (LANES)
+        .LANES     (LANES),
+        .ROWS      (4)
       ) u_list (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_mode      (scan_mode),
         .clear          (clear),
-        .offer          (offer),
+        .row            (block_row),
+        .offer          (offer_valid),
         .offer_vector   (offer_vector),
         .offer_sad      (sad),
         .offer_key      (key),
@@ -91,38 +102,30 @@ module me_tracker #(
   endgenerate
 
   // --------------------------------------------------------------------------
-  // Larger partitions: 16x8 top and bottom, 8x16 left and right,
-  // 8x8 in raster order
+  // Larger partitions: 16x8 top and bottom, 8x16 left, 8x16 right,
+  // 8x8 left column, 8x8 right column
   // --------------------------------------------------------------------------
 
-  // Band and sum slot that feed each partition
-  function [1:0] large_band;
-    input integer index;
-    begin
-      case (index)
-        0, 4, 5: large_band = 2'd1;
-        default: large_band = 2'd3;
-      endcase
-    end
-  endfunction
-
+  // Sum slot, width and rows of each list. The 16x8 and 8x8 lists hold the
+  // upper partition from band 1 and the lower one from band 3.
   function integer large_slot;
     input integer index;
     begin
       case (index)
-        0, 1:    large_slot = 2;
-        2:       large_slot = 3;
-        3:       large_slot = 4;
-        4, 6:    large_slot = 0;
+        0:       large_slot = 2;
+        1:       large_slot = 3;
+        2:       large_slot = 4;
+        3:       large_slot = 0;
         default: large_slot = 1;
       endcase
     end
   endfunction
 
   generate
-    for (p = 0; p < 8; p = p + 1) begin : g_large
-      localparam WIDTH = (p < 4) ? 15 : 14;
+    for (p = 0; p < 5; p = p + 1) begin : g_large
+      localparam WIDTH = (p < 3) ? 15 : 14;
       localparam SLOT = large_slot(p);
+      localparam ROWS = (p == 1 || p == 2) ? 1 : 2;
 
       wire [LANES-1:0]         offer;
       wire [WIDTH*LANES-1:0]   sad;
@@ -135,7 +138,7 @@ module me_tracker #(
       wire [WIDTH-1:0]         zero_sad;
 
       for (l = 0; l < LANES; l = l + 1) begin : g_lane
-        assign offer[l] = offer_valid[l] & (offer_band[2*l +: 2] == large_band(p));
+        assign offer[l] = offer_valid[l] & band[0] & (band[1] | (ROWS == 2));
         assign sad[WIDTH*l +: WIDTH] = offer_large_sad[75*l + 15*SLOT +: WIDTH];
         assign key[(WIDTH+1)*l +: WIDTH+1] = offer_large_key[80*l + 16*SLOT +: WIDTH+1];
       end
@@ -143,12 +146,14 @@ module me_tracker #(
       me_held_list #(
         .DEPTH     (2),
         .SAD_WIDTH (WIDTH),
-        .LANES     (LANES)
+        .LANES     (LANES),
+        .ROWS      (ROWS)
       ) u_list (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_mode      (scan_mode),
         .clear          (clear),
+        .row            (pair_row),
         .offer          (offer),
         .offer_vector   (offer_vector),
         .offer_sad      (sad),
@@ -180,7 +185,7 @@ module me_tracker #(
         assign sad_wide_1 = {1'b0, held_sad[2*WIDTH-1 -: WIDTH]};
       end
 
-      assign records[RECORD*(16+p) +: RECORD] = {
+      assign records[RECORD*(4+p) +: RECORD] = {
         zero_wide, first_fraction, key_wide, 15'd0, sad_wide_1, sad_wide_0,
         13'd0, held_vector, 1'b0, held_valid};
     end

@@ -104,16 +104,22 @@ module me_window #(
     end
   endfunction
 
+  // Quad sums of each beat
+  wire [9:0] ref_quad_low  = quad_sum(ref_data_port[31:0]);
+  wire [9:0] ref_quad_high = quad_sum(ref_data_port[63:32]);
+  wire [9:0] cur_quad_low  = quad_sum(cur_data_port[31:0]);
+  wire [9:0] cur_quad_high = quad_sum(cur_data_port[63:32]);
+
   always @(posedge clk) begin
     if (ref_valid_port) begin
       ref_hold     <= ref_data_port;
-      ref_sum_low  <= quad_sum(ref_data_port[31:0]);
-      ref_sum_high <= quad_sum(ref_data_port[63:32]);
+      ref_sum_low  <= ref_quad_low;
+      ref_sum_high <= ref_quad_high;
     end
     if (cur_valid_port) begin
       cur_hold     <= cur_data_port;
-      cur_sum_low  <= quad_sum(cur_data_port[31:0]);
-      cur_sum_high <= quad_sum(cur_data_port[63:32]);
+      cur_sum_low  <= cur_quad_low;
+      cur_sum_high <= cur_quad_high;
     end
   end
 
@@ -198,11 +204,20 @@ module me_window #(
     .mean_high (cur_mean_high)
   );
 
-  // Q(i, j) sits in byte 4j+i, with j = beat[4:3] and i = 2 beat[0] + k
-  always @(posedge clk) begin
-    if (cur_write && (cur_index[2:1] == 2'd3))
-      cur_coarse[{cur_index[4:3], cur_index[0], 4'd0} +: 16] <= {cur_mean_high, cur_mean_low};
-  end
+  // Q(i, j) sits in byte 4j+i, with j = beat[4:3] and i = 2 beat[0] + k.
+  // Each pair has its own write enable, because the slang front end wrote
+  // every pair to bits 15:0 when the index was a concatenation.
+  wire [2:0] cur_pair = {cur_index[4:3], cur_index[0]};
+
+  genvar pair;
+  generate
+    for (pair = 0; pair < 8; pair = pair + 1) begin : g_cur_pair
+      always @(posedge clk) begin
+        if (cur_write && (cur_index[2:1] == 2'd3) && (cur_pair == pair))
+          cur_coarse[16*pair +: 16] <= {cur_mean_high, cur_mean_low};
+      end
+    end
+  endgenerate
 
   // ==========================================================================
   // Coarse window and search

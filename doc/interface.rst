@@ -80,6 +80,12 @@ the frame. Samples outside the frame are the nearest edge sample of the frame
 (border extension). The engine locates rows and strips only by counting beats,
 so a short or long strip misplaces every later strip of the frame.
 
+In the edge clamp revision, the rows of a strip that lie above or below the
+frame may carry any data when every macroblock that reads the strip has
+EDGE_CLAMP set (section 8.1). They are still sent, so the strip keeps its 128
+beats. Samples left and right of the frame are border-extended in both
+revisions.
+
 For each macroblock row the fetch unit sends strips k = -3 to width_mb+2 in
 order, width_mb+6 strips in all. The first seven (k = -3 to 3) complete the
 window of macroblock (0, my). Each later strip k completes the window of
@@ -234,9 +240,16 @@ The reset value of FRAME_SIZE is 80 by 45 macroblocks (1280x720). A
 width_mb of 0 or above 128, or a height_mb of 0, is refused at START with
 PSLVERR.
 
-EDGE_CLAMP is reserved for the revision that clamps window reads to the
-frame's top and bottom rows. This revision stores it and carries it to every
-macroblock, and it has no other effect.
+EDGE_CLAMP selects the clamp of the edge clamp revision. The base revision
+stores it and carries it to every macroblock, and it has no other effect there.
+In the edge clamp revision, a macroblock of row my with EDGE_CLAMP set reads
+window row r (frame row 16my-24+r) from frame row clamp(16my-24+r, 0,
+16 height_mb - 1), and coarse window row v (coarse frame row 4my-6+v) from
+coarse row clamp(4my-6+v, 0, 4 height_mb - 1). The coarse edge row is the
+decimation of the frame's first or last four rows, not of one row repeated, so
+for motion across the top or bottom edge the coarse search can choose other
+positions than it would on a border-extended stream. With EDGE_CLAMP clear,
+both revisions give the same results.
 
 8.2 Status
 ----------

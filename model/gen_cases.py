@@ -67,14 +67,19 @@ def build_current(extended, mx, my, block_vectors, rng):
     return np.clip(current + noise, 0, 255)
 
 
-def reference_stream(frame, width_mb, height_mb):
+def reference_stream(frame, width_mb, height_mb, outside=None):
+    """outside, a random generator, fills the rows above and below the frame."""
     beats = []
     height, width = frame.shape
     for my in range(height_mb):
-        rows = np.clip(np.arange(16 * my - 24, 16 * my + 40), 0, height - 1)
+        frame_rows = np.arange(16 * my - 24, 16 * my + 40)
+        rows = np.clip(frame_rows, 0, height - 1)
         for k in range(-3, width_mb + 3):
             columns = np.clip(np.arange(16 * k, 16 * k + 16), 0, width - 1)
             strip = frame[np.ix_(rows, columns)]
+            if outside is not None:
+                beyond = (frame_rows < 0) | (frame_rows >= height)
+                strip[beyond] = outside.integers(0, 256, size=(beyond.sum(), 16))
             beats.extend(model.samples_to_beats(strip.reshape(-1)))
     return beats
 
@@ -198,6 +203,28 @@ def case_workload():
             "covers": "sustained row and row change, smooth motion field"}
 
 
+# Motion of the edge clamp cases: up across the top edge in macroblock rows 0
+# and 1, down across the bottom edge in rows 1 and 2, in quarter samples
+ECO_MOTION = [
+    (0, -80), (32, -64), (-48, -80), (81, -37), (-160, -80), (14, -71),
+    (0, -80), (40, 80), (-25, -76), (18, 73), (-80, 80), (6, 69),
+    (0, 80), (-32, 64), (48, 80), (-81, 37), (160, 80), (-14, 71),
+]
+
+
+def case_eco_edges():
+    return {"width": 6, "height": 3, "lambda": 16, "count": 18, "seed": 61,
+            "motion": [uniform(q) for q in ECO_MOTION],
+            "edge_clamp": 1, "outside": "random",
+            "covers": "EDGE_CLAMP set, random rows outside the frame"}
+
+
+def case_eco_off():
+    return {"width": 6, "height": 3, "lambda": 16, "count": 18, "seed": 61,
+            "motion": [uniform(q) for q in ECO_MOTION],
+            "covers": "EDGE_CLAMP clear, frame of eco_edges with border extension"}
+
+
 CASES = {
     "smoke": case_smoke,
     "subpel": case_subpel,
@@ -205,6 +232,8 @@ CASES = {
     "splits": case_splits,
     "splits_l64": case_splits_l64,
     "workload": case_workload,
+    "eco_edges": case_eco_edges,
+    "eco_off": case_eco_off,
 }
 
 # The engine is built with SAD_CANDIDATES = 3, the value nearest the planned
@@ -341,15 +370,19 @@ def generate(name, n, root):
         mx, my = number % width, number // width
         current = build_current(extended, mx, my, spec["motion"][number], rng)
         current_beats.extend(model.samples_to_beats(current.reshape(-1)))
-    ref_beats = reference_stream(frame, width, height)
+    edge_clamp = spec.get("edge_clamp", 0)
+    outside = None
+    if spec.get("outside") == "random":
+        outside = np.random.default_rng(spec["seed"] + 2000)
+    ref_beats = reference_stream(frame, width, height, outside)
 
     records = []
     results = model.run_frame(ref_beats, current_beats, width, height,
-                              spec["lambda"], n, count, records)
+                              spec["lambda"], n, count, records, bool(edge_clamp))
 
     directory = os.path.join(root, name if n == ENGINE_N else "n%d_%s" % (n, name))
     os.makedirs(directory, exist_ok=True)
-    setup = [width, height, spec["lambda"], count, 0, n]
+    setup = [width, height, spec["lambda"], count, edge_clamp, n]
     write_hex(os.path.join(directory, "setup.hex"), setup, 1,
               "width_mb height_mb lambda count edge_clamp sad_candidates")
     write_hex(os.path.join(directory, "ref.hex"), ref_beats, 16, None)

@@ -184,6 +184,32 @@ def test_window_matches_frame():
             assert np.array_equal(seen, extended[top:top + 64, left:left + 112]), (mx, my)
 
 
+def test_clamped_window_matches_frame():
+    width, height = 4, 3
+    frame = gen_cases.texture(93, 16 * height, 16 * width)
+    extended = gen_cases.padded(frame)
+    outside = np.random.default_rng(94)
+    window = model.Window(gen_cases.reference_stream(frame, width, height, outside))
+    for my in range(height):
+        for mx in range(width):
+            strip = model.frame_strip_number(mx, my, width)
+            window.fill_through(strip + 3)
+            view = model.ClampedWindow(window, my, height)
+            seen = view.block(strip % 8, 0, -48, 64, 112)
+            top = gen_cases.PAD + 16 * my - 24
+            left = gen_cases.PAD + 16 * mx - 48
+            assert np.array_equal(seen, extended[top:top + 64, left:left + 112]), (mx, my)
+
+            # Coarse rows outside the frame repeat the frame's first or last
+            coarse = view.coarse()
+            first = max(0, 6 - 4 * my)
+            last = min(15, 4 * (height - my) + 5)
+            inside = window.coarse()[first:last + 1]
+            assert np.array_equal(coarse[:first], np.repeat(inside[:1], first, axis=0)), (mx, my)
+            assert np.array_equal(coarse[last + 1:], np.repeat(inside[-1:], 15 - last, axis=0)), (mx, my)
+            assert np.array_equal(coarse[first:last + 1], inside), (mx, my)
+
+
 # ============================================================================
 # Motion recovery
 # ============================================================================

@@ -224,6 +224,27 @@ class Window:
         return (sums + 8) >> 4
 
 
+class ClampedWindow:
+    """Reads of a window with rows outside the frame replaced by its edge rows."""
+
+    def __init__(self, window, my, height_mb):
+        top = max(0, TOP_ROW - 16 * my)
+        bottom = min(WINDOW_ROWS - 1, 16 * (height_mb - my) + TOP_ROW - 1)
+        self.window = window
+        self.rows = np.clip(np.arange(WINDOW_ROWS), top, bottom)
+        self.coarse_rows = np.clip(np.arange(WINDOW_ROWS // 4), top // 4, bottom // 4)
+
+    def block(self, slot, row, column, height, width):
+        if row < 0 or row + height > WINDOW_ROWS:
+            raise ValueError("window row out of range")
+        rows = self.rows[row:row + height]
+        columns = (16 * slot + np.arange(column, column + width)) % WINDOW_COLUMNS
+        return self.window.samples[np.ix_(rows, columns)]
+
+    def coarse(self):
+        return self.window.coarse()[self.coarse_rows]
+
+
 def decimate(block):
     sums = np.asarray(block, dtype=np.int64).reshape(4, 4, 4, 4).sum(axis=(1, 3))
     return (sums + 8) >> 4
@@ -689,12 +710,12 @@ def unpack_result(words):
 # ============================================================================
 
 def run_frame(ref_beats, cur_beats, width_mb, height_mb, lam, n, count=None,
-              debug=None):
+              debug=None, edge_clamp=False):
     """Return six result words for each of the first count macroblocks.
 
     cur_beats holds 32 beats per macroblock in raster order. debug, if
     given, is a list that receives the intermediate values of every
-    macroblock.
+    macroblock. edge_clamp gives the reads of the EDGE_CLAMP revision.
     """
     if count is None:
         count = width_mb * height_mb
@@ -712,7 +733,8 @@ def run_frame(ref_beats, cur_beats, width_mb, height_mb, lam, n, count=None,
             raise ValueError("current stream ends inside macroblock %d" % number)
         current = beats_to_samples(beats).reshape(16, 16)
 
-        words, record = search_macroblock(window, slot, current, mx, my,
+        view = ClampedWindow(window, my, height_mb) if edge_clamp else window
+        words, record = search_macroblock(view, slot, current, mx, my,
                                           width_mb, height_mb, lam, n, finals)
         results.append(words)
         if debug is not None:
@@ -816,12 +838,12 @@ def read_hex(path):
 
 def run_case(directory, debug=False, only=None, out=sys.stdout, candidates=False):
     setup = read_hex(os.path.join(directory, "setup.hex"))
-    width_mb, height_mb, lam, count, _, n = setup[:6]
+    width_mb, height_mb, lam, count, edge_clamp, n = setup[:6]
     ref_beats = read_hex(os.path.join(directory, "ref.hex"))
     cur_beats = read_hex(os.path.join(directory, "cur.hex"))
     records = []
     results = run_frame(ref_beats, cur_beats, width_mb, height_mb, lam, n,
-                        count, records)
+                        count, records, bool(edge_clamp))
     if debug:
         for number, record in enumerate(records):
             if only is None or number in only:

@@ -1,0 +1,101 @@
+==========================================
+Warta-ME edge clamp revision
+==========================================
+
+1. Design
+=========
+
+The edge clamp revision lets the reference fetch unit leave out the border
+rows above and below the frame. With CONTROL.EDGE_CLAMP set, every window read
+beyond the frame's top or bottom row returns that edge row, in the reference
+banks and in the coarse memory. With the bit clear the engine behaves exactly
+as the base revision. The rule is given in the interface document (*Warta-ME
+motion estimation engine: interface*, sections 4.1 and 8.1).
+
+The clamp sits between the registered read rows and the read address pins of
+the macros, where the address path has several nanoseconds of setup slack.
+Only ``me_window.v`` changes, and no port is added at any level. The following
+table lists the change.
+
+======================== ==================================================================
+Item                     Change
+======================== ==================================================================
+frame_edges              Decoded from mb_y, frame_height_mb and mb_edge_clamp: first or
+                         second macroblock row, last or second-to-last row
+coarse_edges (4 flops)   frame_edges taken at mb_start, for the coarse reads
+search_edges (4 flops)   coarse_edges taken at phase_start, for the full-sample and
+                         sub-sample reads
+window_row               read_row clamped to window rows 24 or 8 at the top and 39 or 55
+                         at the bottom, to all eight banks
+coarse_read_row          Coarse read row clamped to 6 or 2 at the top and 9 or 13 at the
+                         bottom
+======================== ==================================================================
+
+Each read path keeps its own copy of the limits because the coarse search of
+macroblock n+1 starts while the sub-sample reads of macroblock n still run.
+The base revision holds three unused copies of mb_y, frame_height_mb and
+EDGE_CLAMP in the window manager, which synthesis removes. The patch replaces
+them with the eight limit flops.
+
+2. Size
+=======
+
+The base synthesis also removes the clk-side copies of EDGE_CLAMP in the
+sequencer (``u_receiver.edge_clamp`` and ``u_frame.mb_edge_clamp``), because
+nothing reads them in the base revision. The revision brings them back, so it
+adds ten flops in all. The following table compares the synthesized netlists
+of the base and patched RTL, made from the same checkout with ``make synth
+BUILD=build/eco/base`` and ``make eco-synth``.
+
+=========================================== ============ ============
+Figure                                      Base         Revision
+=========================================== ============ ============
+u_window logic cells                        10,395       10,479
+u_window flops                              2,837        2,845
+u_sequencer flops                           345          347
+Logic cells feeding only the new paths      0            95
+Buffers in the read row address cones       6            2
+Bank read address slack, ideal clock (ns)   6.49         4.52
+Coarse read address slack, ideal clock (ns) 7.15         6.49
+=========================================== ============ ============
+
+The logic count is taken from the fan-in cones of the row address pins and of
+the ten new flops, counting only gates whose every load lies in those cones.
+Unit totals of unchanged units move by up to 50 cells between the two
+syntheses, so the unit figures above carry that noise.
+
+3. Use
+======
+
+The base RTL stays as it is. ``make eco-rtl`` copies ``rtl/`` to
+``build/eco/rtl`` and applies ``edge_clamp.patch`` with ``patch -p1``. The
+following table lists the targets.
+
+============== =====================================================================
+Target         Function
+============== =====================================================================
+eco-rtl        Patched copy of the RTL in build/eco/rtl
+eco-bench      Testbench on the patched copy: the edge clamp cases and every base run
+eco-synth      Synthesis of the patched copy into build/eco/synth
+============== =====================================================================
+
+The sign-off configuration ``signoff/vp8_me_eco.toml`` reads the patched copy
+through ``designs/vp8_me_eco.json`` and compares the final layout with the
+routed base database.
+
+4. Cases
+========
+
+Two cases test the revision, both written by ``model/gen_cases.py`` for a
+6x3 frame with motion across the top edge in macroblock rows 0 and 1 and
+across the bottom edge in rows 1 and 2. The following table lists them.
+
+========== ========== ==================================================================
+Case       EDGE_CLAMP Reference stream
+========== ========== ==================================================================
+eco_edges  1          random data in every row above and below the frame
+eco_off    0          border-extended, as in the base revision
+========== ========== ==================================================================
+
+The base RTL fails eco_edges on every result beat and passes eco_off. The
+patched RTL passes both, and every base run of the testbench.

@@ -210,6 +210,9 @@ Bits    Field      Meaning
 6:0     dx         Partition's vector, horizontal, whole samples
 ======= ========== =====================================================
 
+``res_data`` is 0 in every cycle in which ``res_valid`` is low, and falls
+to 0 as soon as ``rst_n`` is asserted.
+
 The mode is 16x16 when cost16 is at most cost_split. The costs and the rules
 that choose the vectors are given in the specification, section 4.
 

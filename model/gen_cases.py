@@ -203,6 +203,22 @@ def case_workload():
             "covers": "sustained row and row change, smooth motion field"}
 
 
+def case_neighbours():
+    a = whole(3, 1)
+    m = whole(-5, 2)
+    z = (0, 0)
+    motion = [
+        # row 0
+        uniform(z), uniform(z), uniform(m), uniform(z), uniform(a), uniform(a),
+        # row 1
+        uniform(z), uniform(z), uniform(z), uniform(z), uniform(a),
+        quarters(a, whole(4, 1), whole(-2, 3), a),
+    ]
+    return {"width": 6, "height": 2, "lambda": 128, "count": 12, "seed": 71,
+            "motion": motion,
+            "covers": "all three neighbours zero, repeated first candidate of an 8x8 split"}
+
+
 # Motion of the edge clamp cases: up across the top edge in macroblock rows 0
 # and 1, down across the bottom edge in rows 1 and 2, in quarter samples
 ECO_MOTION = [
@@ -232,6 +248,7 @@ CASES = {
     "splits": case_splits,
     "splits_l64": case_splits_l64,
     "workload": case_workload,
+    "neighbours": case_neighbours,
     "eco_edges": case_eco_edges,
     "eco_off": case_eco_off,
 }

@@ -739,6 +739,18 @@ module vp8_me_tb;
       fail("res_data unknown in a result beat");
   end
 
+  // Idle result data, from the first clk edge after a core reset is asserted
+  int idle_zero  = 1;
+  bit idle_armed = 0;
+
+  always @(posedge clk)
+    idle_armed <= monitor_armed;
+
+  always @(negedge clk) begin
+    if (idle_zero != 0 && idle_armed && res_valid === 1'b0 && res_data !== 64'h0)
+      fail($sformatf("res_data %h while res_valid is low", res_data));
+  end
+
   // ==========================================================================
   // Sequences
   // ==========================================================================
@@ -761,27 +773,42 @@ module vp8_me_tb;
     check_status(BUSY, STATUS_ALL, "before the last result");
   endtask
 
-  task automatic check_frame_end(input bit whole_frame);
+  task automatic check_frame_end(input bit whole_frame, input logic [31:0] flags = 32'h0);
     repeat (4) @(posedge pclk);
     if (whole_frame)
-      check_status(32'h0, STATUS_ALL, "after the frame");
+      check_status(flags, STATUS_ALL, "after the frame");
     else
       check_status(BUSY, STATUS_ALL, "after the last macroblock run");
   endtask
 
+  // One reference beat after the frame's last strip, once every search has ended
+  task automatic trailing_beat(input int last);
+    while (clk_edges + 1 < mb_first[last] + LATENCY - 40)
+      ref_step();
+    ref_valid = 1'b1;
+    ref_data  = ref_mem[0];
+    ref_step();
+  endtask
+
   // Sustained and directed cases at the earliest legal stream timing
   task automatic run_case();
-    bit whole_frame;
+    bit          whole_frame;
+    bit          trailing;
+    logic [31:0] flags;
     power_on_reset();
     configure_frame();
     command_start(1'b1, "of the frame");
     whole_frame = mb_count == width_mb * height_mb;
+    trailing    = test_name == "edges" && whole_frame;
     fork
       run_stream(mb_count);
       status_while_running(mb_count - 1);
     join
+    if (trailing)
+      trailing_beat(mb_count - 1);
     wait_results();
-    check_frame_end(whole_frame);
+    flags = trailing ? REF_DROPPED : 32'h0;
+    check_frame_end(whole_frame, flags);
 
     if (test_name == "workload") begin
       if (mb_count <= width_mb)
@@ -1046,6 +1073,23 @@ module vp8_me_tb;
     repeat (8) @(posedge pclk);
   endtask
 
+  // rst_n asserted early in the cycle of result beat 1, so that the outputs are sampled before the next clk edge
+  task automatic core_reset_in_result();
+    command_start(1'b1, "of a frame cut in its first result");
+    run_stream(1);
+    while (clk_edges < mb_first[0] + LATENCY - 1)
+      @(negedge clk);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    if (res_valid !== 1'b1 || res_data === 64'h0)
+      fail("no result beat with data when rst_n falls");
+    core_reset_assert();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    repeat (8) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "after rst_n in a result beat");
+  endtask
+
   // presetn swept over a configuration write
   task automatic apb_reset_idle();
     single_beats();
@@ -1168,6 +1212,35 @@ module vp8_me_tb;
     check_frame_end(1'b1);
   endtask
 
+  // Both reset synchronizers bypassed in scan mode, with scan_en low
+  task automatic scan_mode_resets();
+    scan_mode = 1'b1;
+    repeat (4) @(posedge pclk);
+
+    // Release just after a pclk edge: through the synchronizer the next access would take two wait states
+    apb_write(ADDR_LAMBDA, 32'(lambda));
+    apb_reset_assert();
+    #(RESET_NS);
+    @(posedge pclk);
+    #(PCLK_PERIOD / 8.0);
+    presetn = 1'b1;
+    check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, "first access after presetn in scan mode");
+    check_reset_values("after presetn in scan mode");
+
+    // Beats in the first clk cycle after rst_n rises reach a core that is already out of reset
+    random_delay();
+    core_reset_assert();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    beats_after_core_reset();
+    repeat (6) @(posedge pclk);
+    check_status(REF_DROPPED | CUR_DROPPED, STATUS_ALL, "after beats in the first clk cycle in scan mode");
+
+    scan_mode = 1'b0;
+    repeat (4) @(posedge pclk);
+    check_status(REF_DROPPED | CUR_DROPPED, STATUS_ALL, "after scan mode");
+  endtask
+
   task automatic run_resets();
     if (lambda == int'(LAMBDA_RESET))
       $display("note: the case uses the reset value of lambda, so a lost configuration shows no mismatch");
@@ -1180,10 +1253,12 @@ module vp8_me_tb;
     core_reset_mid_frame();
     core_reset_over_start();
     core_reset_over_config();
+    core_reset_in_result();
     apb_reset_idle();
     apb_reset_over_start();
     apb_reset_mid_frame();
     both_resets_mid_frame();
+    scan_mode_resets();
   endtask
 
   // ==========================================================================
@@ -1197,12 +1272,14 @@ module vp8_me_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("idle_zero=%d", idle_zero));
     random_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h6A09_E667;
     if (random_state == 0)
       random_state = 32'h1;
 
     case (test_name)
-      "smoke", "workload", "edges", "splits", "subpel": case_name = test_name;
+      "smoke", "workload", "edges", "splits", "subpel",
+      "neighbours":                                     case_name = test_name;
       "early_strip", "config_late":                     case_name = "subpel";
       "resets":                                         case_name = "splits_l64";
       default: begin

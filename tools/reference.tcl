@@ -17,22 +17,39 @@ read_rtl -top $design {*}$env(RTL_FILES)
 remove_ports scan_out
 write_reference -findings $inputs/ref.findings $inputs/ref.v
 
+# ------------------------------------------------------------------------------
+# Job
+# ------------------------------------------------------------------------------
+
+# Where the reference holds an x (a read past the end of an array, an
+# undriven net, a full or parallel case), the netlist may give any value, so
+# only then may an x match either value.
+set golden_x free
+set findings [open $inputs/ref.findings]
+foreach line [split [read $findings] \n] {
+  set kind [lindex [split $line " "] 0]
+  if {$kind in {x undriven full_case parallel_case}} {
+    puts "Reference x: $line"
+    set golden_x dont_care
+  }
+}
+close $findings
+
 set libraries [lmap lib [concat [list $cell_lib_slow] $macro_libs_slow] {string cat ' $lib '}]
+set template [open tools/equiv_job.yaml]
+set text [string map [list \
+  @DESIGN@    $design \
+  @LIBRARIES@ [join $libraries {, }] \
+  @GOLDEN_X@  $golden_x \
+  @WALL@      $env(EQUIV_WALL) \
+  @THREADS@   $env(THREADS) \
+] [read $template]]
+close $template
+
 set job [open $work/job.yaml w]
-puts $job "input_paths:"
-puts $job "  - \['inputs/ref.v', 'inputs/ref.v.boxes'\]"
-puts $job "  - \['inputs/netlist.v', 'inputs/ref.v.boxes'\]"
-puts $job "verilog_design1_top: '$design'"
-puts $job "verilog_design2_top: '$design'"
-puts $job "liberty_files: \[[join $libraries {, }]\]"
-puts $job "golden_x: free"
-puts $job "coarse_cells: true"
-puts $job "clock: \['clk', 'pclk'\]"
-puts $job "control_rule: off"
-puts $job "constants: {scan_en: 0}"
-puts $job "hints: \['inputs/stages'\]"
-puts $job "budget_wall_s: $env(EQUIV_WALL)"
-puts $job "threads: $env(THREADS)"
-puts $job "log_file: equiv.log"
-puts $job "report_json: equiv.json"
+foreach line [split [string trimright $text] \n] {
+  if {![string match "#*" $line]} {
+    puts $job $line
+  }
+}
 close $job

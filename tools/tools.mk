@@ -9,7 +9,8 @@ SYNTH_TOOL  := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIV_TOOL  := eqcheck
 
-TOOL_FILES  := tools/tools.mk tools/synth.tcl tools/reference.tcl tools/drop_scan_outputs.py
+TOOL_FILES  := tools/tools.mk tools/synth.tcl tools/reference.tcl tools/drop_scan_outputs.py \
+               tools/equiv_job.yaml
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -30,8 +31,54 @@ endef
 # $(1): stage, $(2): its script under flow/
 define layout_stage
 	mkdir -p $(BUILD)/$(1)
-	BUILD_DIR=$(BUILD) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+	BUILD_DIR=$(BUILD) LAYOUT_HOOKS=tools/hooks $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
 	  -log $(BUILD)/$(1)/$(1).log flow/$(2).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIM_TOOL   := poppy
+PDK_ROOT   ?= /opt/pdk
+SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_MODELS := -y $(SRAM_MODEL) \
+              -v $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              -v $(SRAM_MODEL)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              -v $(CELL_MODEL)/sg13g2_stdcell.v -v $(CELL_MODEL)/sg13g2_udp.v
+
+# A run passes only when its last line is BENCH PASS, because the simulator
+# exits 0 after a failing run of the bench.
+# $(1): RTL folder, $(2): log folder, $(3): name of a list of runs, each
+# written as its plusargs joined by commas
+define simulate
+	mkdir -p $(2)
+	status=0; \
+	for run in $($(3)); do \
+	  $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --cache $(2)/cache \
+	    -notimingchecks --timescale 1ns/1ps -y $(1) +libext+.v $(SIM_MODELS) \
+	    tb/vp8_me_tb.sv --top vp8_me_tb $$(echo "+$$run" | sed 's/,/ +/g') > $(2)/$$run.log 2>&1; \
+	  result=$$(tail -1 $(2)/$$run.log); \
+	  echo "$$run: $$result"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+endef
+
+# One run on gate models without their specify blocks, as zero-delay netlists
+# need. It passes when the simulator exits 0 and the last line of the run,
+# ahead of the simulator's closing summary of warnings, is $(2). A folder
+# among the sources is searched for modules by file name.
+# $(1): log, $(2): last line of a passing run, $(3): source files and
+# folders, $(4): top modules, $(5): plusargs
+define simulate_gates
+	mkdir -p $(dir $(1))
+	$(SIM_TOOL) sim --threads 1 --build-threads $(THREADS) -nospecify --timescale 1ns/1ps $(SIM_MODELS) \
+	  $(foreach source,$(3),$(if $(wildcard $(source)/.),-y $(source) +libext+.v,$(source))) \
+	  $(addprefix --top ,$(4)) $(5) > $(1) 2>&1 \
+	  && [ "$$(grep -v '^$(SIM_TOOL): ' $(1) | tail -1)" = "$(2)" ] || { tail -20 $(1); exit 1; }
+	grep -v '^$(SIM_TOOL): ' $(1) | tail -2
 endef
 
 # ------------------------------------------------------------------------------
@@ -48,4 +95,6 @@ define equivalence
 	python3 tools/drop_scan_outputs.py $(1) $(3)/inputs/netlist.v
 	cp -r $(2) $(3)/inputs/stages
 	cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > equiv.out 2>&1 || { tail -20 equiv.out; exit 1; }
+	grep -m 1 'Verdict' $(3)/equiv.out
+	python3 -c 'import json, sys; print("equivalence: %.0f s" % json.load(open(sys.argv[1]))["resources"]["wall_s"])' $(3)/equiv.json
 endef

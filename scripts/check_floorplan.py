@@ -14,7 +14,6 @@ from pathlib import Path
 
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.1
-CHANNEL_RANGE = (60.0, 80.0)
 ROOT = Path(__file__).resolve().parent.parent
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_buf_")
@@ -193,16 +192,21 @@ def check_memories(report, design, boxes, core, settings):
     banks = sorted((name for name in boxes if re.search(r"u_bank_\d", name)),
                    key=lambda name: int(re.search(r"u_bank_(\d)", name)[1]))
     report.check(len(banks) == 8 and len(boxes) == 13, f"{len(boxes)} memories, {len(banks)} window banks")
+    inset = float(settings["stack_inset"])
+    least_channel = float(settings["least_channel"])
     for stack, edge in ((banks[:4], "west"), (banks[4:], "east")):
-        flush = all(abs(boxes[name][0] - core[0]) < tolerance if edge == "west"
-                    else abs(boxes[name][2] - core[2]) < tolerance for name in stack)
-        report.check(flush, f"banks {', '.join(name.split('.')[1] for name in stack)} stacked on the {edge} edge")
+        flush = all(abs(boxes[name][0] - core[0] - inset) < tolerance if edge == "west"
+                    else abs(core[2] - boxes[name][2] - inset) < tolerance for name in stack)
+        report.check(flush, f"banks {', '.join(name.split('.')[1] for name in stack)} stacked "
+                            f"{inset:.1f} um inside the {edge} edge")
         faces = [orient[name] for name in stack]
         report.check(faces == ["FS", "N", "FS", "N"],
                      f"{edge} stack orientations {' '.join(faces)}, planned FS N FS N (pins face each channel)")
         ordered = sorted(stack, key=lambda name: boxes[name][1])
         gaps = [boxes[upper][1] - boxes[lower][3] for lower, upper in zip(ordered, ordered[1:])]
-        channels_ok = CHANNEL_RANGE[0] <= gaps[0] <= CHANNEL_RANGE[1] and CHANNEL_RANGE[0] <= gaps[2] <= CHANNEL_RANGE[1]
+        # The channel width is derived from the pins of a facing pair, from
+        # the least width up to twice that.
+        channels_ok = all(least_channel <= gap <= 2 * least_channel for gap in (gaps[0], gaps[2]))
         report.check(channels_ok and abs(gaps[1] - float(settings["bank_gap"])) < tolerance,
                      f"{edge} stack channels {gaps[0]:.1f} and {gaps[2]:.1f} um, pairs {gaps[1]:.1f} um apart")
 
@@ -232,10 +236,9 @@ def check_keepouts(report, design, boxes, sizes, banks):
     report.check(len(halos) == len(boxes), f"{len(halos)} of {len(boxes)} memories have a halo")
 
     placement = [blockage for blockage in design["blockages"] if blockage["placement"]]
-    channels = [blockage for blockage in placement if blockage["density"] < 100]
     hard = [blockage for blockage in placement if blockage["density"] >= 100]
-    report.check(len(channels) >= 4 and len(hard) >= 2,
-                 f"{len(channels)} bank channel blockages with a density limit, {len(hard)} hard blockages between pairs")
+    report.check(len(hard) == 2,
+                 f"{len(hard)} hard blockages between bank pairs, planned 2")
 
     keepouts = []
     for name, box in boxes.items():

@@ -22,6 +22,18 @@ SDC_FILES  := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/settings.tcl flow/common.tcl
 
 # ------------------------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------------------------
+
+.PHONY: model
+
+# Writes the cases into tests/cases, then checks the model
+model:
+	python3 model/gen_cases.py > $(BUILD)/model.log
+	python3 model/gen_cases.py --n 4 >> $(BUILD)/model.log
+	python3 model/test_model.py
+
+# ------------------------------------------------------------------------------
 # Flow: synthesis to detailed placement
 # ------------------------------------------------------------------------------
 
@@ -70,6 +82,36 @@ equiv-synth: $(BUILD)/synth/$(DESIGN).v
 	$(call equivalence,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equiv_synth)
 
 # ------------------------------------------------------------------------------
+# ECO revision
+# ------------------------------------------------------------------------------
+
+# The EDGE_CLAMP revision is the base RTL with eco/edge_clamp.patch applied to
+# a copy, so that the base database still builds from rtl/.
+ECO_BUILD  := $(BUILD)/eco
+ECO_DESIGN := designs/vp8_me_eco.json
+ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
+              test=config_late,case=eco_edges,seed=10 test=smoke test=workload \
+              test=edges,seed=2 test=splits,seed=3 test=subpel,seed=4 \
+              test=early_strip,seed=5 test=config_late,seed=6 \
+              test=config_late,seed=7,case=splits test=resets,seed=8 test=resets,seed=9
+
+.PHONY: eco-rtl eco-bench eco-synth
+
+eco-rtl: $(ECO_BUILD)/rtl/me_window.v
+
+$(ECO_BUILD)/rtl/me_window.v: $(wildcard rtl/*.v) eco/edge_clamp.patch
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_BUILD)/rtl
+	patch -p1 -s -d $(ECO_BUILD) < eco/edge_clamp.patch
+
+eco-bench: eco-rtl
+	$(call simulate,$(ECO_BUILD)/rtl,$(ECO_BUILD)/bench,ECO_RUNS)
+
+eco-synth: eco-rtl
+	$(MAKE) synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 
@@ -80,3 +122,161 @@ pictures: $(foreach stage,$(PICTURE_STAGES),$(BUILD)/$(stage)/$(DESIGN).png)
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=$* BUILD_DIR=$(BUILD) openroad -no_splash -exit flow/picture.tcl \
 	  > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Flow: clock tree to GDS
+# ------------------------------------------------------------------------------
+
+.PHONY: cts route gds final signoff signoff-timing
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl
+	$(call layout_stage,cts,cts)
+
+$(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/global_route.tcl
+	$(call layout_stage,global_route,global_route)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/global_route/$(DESIGN).odb flow/detail_route.tcl
+	$(call layout_stage,route,detail_route)
+
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl tools/hooks/routed_repair.tcl
+	$(call layout_stage,eco,eco)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/final.tcl
+	$(call layout_stage,final,final)
+
+# The cells' layouts replace their abstracts, memories included.
+PYTHON      ?= $(or $(PYTHON_EXE),python3)
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS      := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+               RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+MACRO_LEFS  := $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM)/lef/$(macro).lef $(SRAM_VIEWS)/lef/$(macro).lef)))
+MACRO_GDS   := $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM)/gds/$(macro).gds $(SRAM_VIEWS)/gds/$(macro).gds)))
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) --map $(PLATFORM)/sg13g2.map \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(addprefix --gds ,$(MACRO_GDS)) \
+	  --out $@ > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
+final: gds $(BUILD)/final/$(DESIGN).png
+
+# Sign-off reads the final DEF, GDS and the synthesized netlist.
+signoff: final
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS)
+
+signoff-timing: final
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only slack,electrical,clocks,sdc,constrained,exceptions \
+	  -j $(THREADS) --out $(BUILD)/signoff/timing
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+.PHONY: sim xcheck xcheck-netlist xcheck-fault scan-sim scan-sim-fault
+
+# Runs of design.json, each written as its plusargs joined by commas
+BENCH_RUNS := $(shell python3 -c 'import json, sys; \
+                print(" ".join(run.replace(" +", ",").lstrip("+") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+                design.json)
+
+sim:
+	$(call simulate,rtl,$(BUILD)/sim,BENCH_RUNS)
+
+# The four-state check watches the bench of a short run and of the resets
+# run, from the unknown start state to the end.
+XCHECK_RTL   ?= rtl
+XCHECK_BENCH := tb/vp8_me_tb.sv tb/xcheck_tb.sv
+XCHECK_TOPS  := vp8_me_tb xcheck_tb
+
+xcheck:
+	$(call simulate_gates,$(BUILD)/xcheck/rtl_smoke.log,XCHECK PASS,$(XCHECK_RTL) $(XCHECK_BENCH),$(XCHECK_TOPS),+test=smoke)
+	$(call simulate_gates,$(BUILD)/xcheck/rtl_resets.log,XCHECK PASS,$(XCHECK_RTL) $(XCHECK_BENCH),$(XCHECK_TOPS),+test=resets +seed=8)
+
+xcheck-netlist: $(BUILD)/synth/$(DESIGN).v
+	$(call simulate_gates,$(BUILD)/xcheck/netlist_smoke.log,XCHECK PASS,$< $(XCHECK_BENCH),$(XCHECK_TOPS),+test=smoke)
+	$(call simulate_gates,$(BUILD)/xcheck/netlist_resets.log,XCHECK PASS,$< $(XCHECK_BENCH),$(XCHECK_TOPS),+test=resets +seed=8)
+
+# A copy of the RTL whose result sequencer loses the reset of its sending
+# flag must fail the check.
+xcheck-fault:
+	rm -rf $(BUILD)/xcheck_fault && mkdir -p $(BUILD)/xcheck_fault
+	cp -r rtl $(BUILD)/xcheck_fault/rtl
+	sed -i '/if (!rst_n) begin/,/end else/{/sending <= 1.b0;/d}' $(BUILD)/xcheck_fault/rtl/me_result_format.v
+	! cmp -s rtl/me_result_format.v $(BUILD)/xcheck_fault/rtl/me_result_format.v
+	! $(MAKE) --no-print-directory xcheck BUILD=$(BUILD)/xcheck_fault XCHECK_RTL=$(BUILD)/xcheck_fault/rtl
+	grep -m 1 'XCHECK unknown res_valid' $(BUILD)/xcheck_fault/xcheck/rtl_smoke.log
+
+# Shift test of every chain of the stitched netlist
+SCAN_NETLIST ?= $(BUILD)/scan_chains/$(DESIGN).v
+SCAN_LISTING ?= $(BUILD)/scan_chains/chains.txt
+
+scan-sim: $(BUILD)/scan_chains/$(DESIGN).odb
+	mkdir -p $(BUILD)/scan_sim
+	python3 scripts/scan_shift.py $(SCAN_LISTING) $(SCAN_NETLIST) $(BUILD)/scan_sim/lengths.args
+	$(call simulate_gates,$(BUILD)/scan_sim/shift.log,SCAN PASS,$(SCAN_NETLIST) tb/scan_shift_tb.sv,scan_shift_tb,\
+	  $$(cat $(BUILD)/scan_sim/lengths.args))
+
+# A netlist copy with the scan input of one flop in the middle of chain 3
+# tied low must fail that chain alone.
+scan-sim-fault: $(BUILD)/scan_chains/$(DESIGN).odb
+	mkdir -p $(BUILD)/scan_sim_fault
+	python3 scripts/scan_shift.py $(SCAN_LISTING) $(SCAN_NETLIST) $(BUILD)/scan_sim_fault/lengths.args \
+	  --cut 3 $(BUILD)/scan_sim_fault/$(DESIGN).v
+	! $(MAKE) --no-print-directory scan-sim BUILD=$(BUILD)/scan_sim_fault SCAN_LISTING=$(SCAN_LISTING) \
+	  SCAN_NETLIST=$(BUILD)/scan_sim_fault/$(DESIGN).v -o $(BUILD)/scan_sim_fault/scan_chains/$(DESIGN).odb
+	grep -x 'chain 3 on clk .* [1-9][0-9]* wrong' $(BUILD)/scan_sim_fault/scan_sim/shift.log
+	grep -c ' 0 wrong$$' $(BUILD)/scan_sim_fault/scan_sim/shift.log | grep -x 7
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+.PHONY: equiv-placed
+
+# The stitched netlist of the CI flow against the RTL
+equiv-placed: $(BUILD)/scan_chains/$(DESIGN).odb
+	$(call equivalence,$(BUILD)/scan_chains/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equiv_placed)
+
+# ------------------------------------------------------------------------------
+# Verification and CI
+# ------------------------------------------------------------------------------
+
+.PHONY: ci ci-cases
+
+# A sign-off run passes with the verdict PASS, OPEN or PARTIAL.
+# $(1): log
+define signoff_verdict
+	tail -1 $(1) | grep -E '^SIGNOFF (PASS|OPEN|PARTIAL)' || { tail -20 $(1); exit 1; }
+endef
+
+# The committed cases are exactly what the generator writes.
+ci-cases:
+	rm -rf $(BUILD)/ci/cases && mkdir -p $(BUILD)/ci/cases
+	python3 model/gen_cases.py --out $(BUILD)/ci/cases > $(BUILD)/ci/cases.log
+	python3 model/gen_cases.py --n 4 --out $(BUILD)/ci/cases >> $(BUILD)/ci/cases.log
+	diff -r $(BUILD)/ci/cases tests/cases
+
+# ci-flow runs the floorplan check and its planted faults on the stitched
+# placement as well. The proof takes about 90 s, so its budget is cut to
+# 600 s to bound a run that finds no answer. The shift and four-state
+# simulations take under a minute together, so they run on every landing too.
+ci:
+	mkdir -p $(BUILD)/ci
+	python3 model/test_model.py
+	$(MAKE) --no-print-directory ci-cases
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci > $(BUILD)/ci/signoff.log 2>&1 || { tail -20 $(BUILD)/ci/signoff.log; exit 1; }
+	$(call signoff_verdict,$(BUILD)/ci/signoff.log)
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equiv-placed EQUIV_WALL=600
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/scan_chains/$(DESIGN).def -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci_early > $(BUILD)/ci/early.log 2>&1 || { tail -20 $(BUILD)/ci/early.log; exit 1; }
+	$(call signoff_verdict,$(BUILD)/ci/early.log)
+	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist

@@ -26,8 +26,35 @@ proc read_constraints {} {
   }
 }
 
-proc load_stage {stage} {
-  read_timing_views
+# Both corners, for the clock tree and later stages: setup at the slow one,
+# hold at both.
+proc read_corner_views {} {
+  define_corners slow fast
+  read_liberty -corner slow $::cell_lib_slow
+  foreach lib $::macro_libs_slow {
+    read_liberty -corner slow $lib
+  }
+  read_liberty -corner fast $::cell_lib_fast
+  foreach lib $::macro_libs_fast {
+    read_liberty -corner fast $lib
+  }
+}
+
+# A step that only the layout tool's own commands can do lives in its hook
+# folder; a missing hook stops the stage.
+proc run_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)]} {
+    error "LAYOUT_HOOKS names no hook folder for $name"
+  }
+  uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
+}
+
+proc load_stage {stage {corners slow}} {
+  if {$corners eq "both"} {
+    read_corner_views
+  } else {
+    read_timing_views
+  }
   read_db $::build_dir/$stage/$::design.odb
   read_constraints
   source $::rc_settings
@@ -77,6 +104,58 @@ proc check_supplies {} {
   if {[llength $open]} {
     error "[llength $open] supply pins are unconnected, such as [lrange $open 0 4]"
   }
+}
+
+# Latest arrival of the rising edge of clk at a pin, in ns.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 4 $pin
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no arrival of clk at $pin"
+  }
+  return $late
+}
+
+# Mean clk arrival at the registers that drive a memory's inputs.
+proc launch_arrival {inst {corner slow}} {
+  set arrivals {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    foreach register [get_fanin -to $pin -startpoints_only -only_cells] {
+      set clock_pin [get_pins -quiet "[get_full_name $register]/CLK"]
+      if {$clock_pin ne ""} {
+        dict set arrivals [get_full_name $register] [clock_arrival [get_full_name $clock_pin] $corner]
+      }
+    }
+  }
+  if {![dict size $arrivals]} {
+    return [mean_clock_arrival clk $corner]
+  }
+  expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}
+}
+
+# Clock arrival at each memory's clock pin against the mean arrival at the
+# registers that drive it, at both corners.
+proc report_memory_clocks {file} {
+  set lines [list [format "%-32s %10s %10s %10s %10s" memory slow_ns lead_ns fast_ns lead_ns]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin "[$inst getName]/A_CLK"
+    set slow [clock_arrival $pin slow]
+    set fast [clock_arrival $pin fast]
+    set launch [launch_arrival $inst]
+    set launch_fast [launch_arrival $inst fast]
+    lappend lines [format "%-32s %10.3f %10.3f %10.3f %10.3f" [$inst getName] $slow [expr {$launch - $slow}] \
+      $fast [expr {$launch_fast - $fast}]]
+  }
+  lappend lines [format "registers of clk, mean: %.3f ns slow, %.3f ns fast" \
+    [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+  set out [open $file w]
+  puts $out [join $lines \n]
+  close $out
+  puts [join $lines \n]
 }
 
 proc um {dbu} {

@@ -12,6 +12,10 @@ dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Every port gets a buffer of its own, placed at the pin, so that neither
+# side of the boundary drives logic on the other directly.
+buffer_ports
+
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -55,6 +55,94 @@ lassign [size_of [lindex $currents 0]] current_width current_height
 lassign [size_of [lindex $aboves 0]]   above_width above_height
 
 # ------------------------------------------------------------------------------
+# Constant memory pins
+# ------------------------------------------------------------------------------
+
+# Value that a tie cell gives a net, through buffers and inverters, or an
+# empty string for a net that logic drives.
+proc constant_of {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      sg13g2_tiehi {
+        return [expr {$inverted ? 0 : 1}]
+      }
+      sg13g2_tielo {
+        return [expr {$inverted ? 1 : 0}]
+      }
+      sg13g2_buf_* {
+        set net [[$inst findITerm A] getNet]
+      }
+      sg13g2_inv_* {
+        set inverted [expr {!$inverted}]
+        set net [[$inst findITerm A] getNet]
+      }
+      default {
+        return ""
+      }
+    }
+  }
+  return ""
+}
+
+proc is_clock_pin {iterm} {
+  string match *CLK [[$iterm getMTerm] getName]
+}
+
+# Signal pins of a memory that logic drives or reads.
+proc live_pins {inst} {
+  set live 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [is_clock_pin $iterm]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[constant_of $net] ne ""} continue
+    incr live
+  }
+  return $live
+}
+
+# ------------------------------------------------------------------------------
+# Bank channel height from the pin count
+# ------------------------------------------------------------------------------
+
+# Every live pin of a facing pair leaves its channel as one horizontal wire
+# through a mouth. The channel gets enough horizontal tracks for these wires
+# to take no more than channel_share of them, after the global router's
+# adjustments and the Metal5 straps.
+set tracks_per_micron 0.0
+foreach layer [[$db getTech] getLayers] {
+  set layer_name [$layer getName]
+  if {![dict exists $layer_adjustments $layer_name] || [$layer getDirection] ne "HORIZONTAL"} continue
+  set share [expr {1.0 - [dict get $layer_adjustments $layer_name]}]
+  if {$layer_name eq "Metal5"} {
+    set share [expr {$share - $core_strap_width / $core_strap_pitch}]
+  }
+  set tracks_per_micron [expr {$tracks_per_micron + $share / [lindex [dict get $track_pitches $layer_name] 1]}]
+}
+
+set channel_pins 0
+foreach {lower upper} $banks {
+  set channel_pins [expr {max($channel_pins, [live_pins $lower] + [live_pins $upper])}]
+}
+set channel_rows [expr {ceil($channel_pins / ($tracks_per_micron * $channel_share))}]
+set bank_channel [expr {max($least_channel, 2 * $macro_halo + $channel_rows)}]
+puts [format "Floorplan: %d live pins a bank channel, %.2f horizontal tracks a micron, channel %.1f um" \
+  $channel_pins $tracks_per_micron $bank_channel]
+
+# ------------------------------------------------------------------------------
 # Outline from the netlist's area
 # ------------------------------------------------------------------------------
 
@@ -85,7 +173,8 @@ set core_height [expr {$core_area / $core_width}]
 set north_height [expr {max($coarse_height, $above_height)}]
 set stack_height [expr {4 * $bank_height + 2 * $bank_channel + $bank_gap}]
 set least_width [expr {max($coarse_width + 2 * $above_width + 2 * $macro_spacing,
-                           2 * $current_width + $south_window)}]
+                           2 * $current_width + $south_window,
+                           2 * ($bank_width + $stack_inset) + $south_window)}]
 set least_height [expr {$north_height + $stack_height + $current_height + 4 * $macro_halo}]
 if {$core_width < $least_width || $core_height < $least_height} {
   puts "Floorplan: the memories need a core of at least [format %.1f $least_width] x [format %.1f $least_height] um"
@@ -153,7 +242,9 @@ place_memory [lindex $currents 1] [expr {$core_centre + $south_window / 2}] $cor
 # Window banks: two stacks of four at the west and east ends of the middle
 # band, centred between the memory rows. In each stack a lower bank in MX and
 # an upper bank in R0 face each other across a channel; the two pairs stand
-# back to back.
+# back to back. The stacks stand off the core edge so that each channel
+# opens at both ends and the west pins reach the channels on Metal2 and
+# Metal4.
 set band_bottom [expr {$core_bottom + $current_height + $macro_halo}]
 set band_top [expr {$core_top - $north_height - $macro_halo}]
 set stack_bottom [expr {$band_bottom + ($band_top - $band_bottom - $stack_height) / 2}]
@@ -161,21 +252,17 @@ set stack_top [expr {$stack_bottom + $stack_height}]
 set pair_offsets [list 0.0 [expr {$bank_height + $bank_channel}] \
                        [expr {2 * $bank_height + $bank_channel + $bank_gap}] \
                        [expr {3 * $bank_height + 2 * $bank_channel + $bank_gap}]]
-set stacks [list [lrange $banks 0 3] $core_left [lrange $banks 4 7] [expr {$core_right - $bank_width}]]
+set stacks [list [lrange $banks 0 3] [expr {$core_left + $stack_inset}] \
+                [lrange $banks 4 7] [expr {$core_right - $stack_inset - $bank_width}]]
 
 foreach {stack x} $stacks {
   foreach inst $stack offset $pair_offsets orientation {MX R0 MX R0} {
     place_memory $inst $x [expr {$stack_bottom + $offset}] $orientation
   }
 
-  # Bank channels keep room for the capture, address and write registers
-  # and their routes; the gap between the pairs takes no cells.
-  foreach lower {0 2} {
-    set channel_bottom [expr {$stack_bottom + [lindex $pair_offsets $lower] + $bank_height + $macro_halo}]
-    set channel_top [expr {$stack_bottom + [lindex $pair_offsets [expr {$lower + 1}]] - $macro_halo}]
-    create_blockage -region [list $x $channel_bottom [expr {$x + $bank_width}] $channel_top] \
-      -max_density $channel_density
-  }
+  # The gap between the pairs takes no cells. The channels get no density
+  # limit: the detailed placer clears a partly blocked area of every cell,
+  # the registers at the memory pins included.
   set gap_bottom [expr {$stack_bottom + [lindex $pair_offsets 1] + $bank_height}]
   create_blockage -region [list $x $gap_bottom [expr {$x + $bank_width}] [expr {$gap_bottom + $bank_gap}]]
 }
@@ -199,6 +286,99 @@ foreach inst $memories {
     }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Tie cells of the memories
+# ------------------------------------------------------------------------------
+
+# Bit masks, BIST inputs, unused write data and the delay selects are
+# constant. Neighbouring pins of one value share a tie cell up to the
+# library's fanout limit, in place of a cell a pin, and the tie nets are
+# kept whole through the later repairs.
+set tie_cells [dict create 0 {sg13g2_tielo L_LO} 1 {sg13g2_tiehi L_HI}]
+set ties 0
+set tied 0
+foreach inst $memories {
+  set outline [$inst getBBox]
+  set middle [expr {([$outline yMin] + [$outline yMax]) / 2}]
+  foreach value {0 1} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      if {[constant_of $net] ne $value} continue
+      set box [$iterm getBBox]
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $iterm]
+    }
+    set pins [lsort -integer -index 0 $pins]
+
+    set groups {}
+    set group {}
+    foreach pin $pins {
+      if {[llength $group] == $tie_fanout
+          || ([llength $group] && [lindex $pin 0] - [lindex $group 0 0] > [dbu $tie_span])} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $pin
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+
+    lassign [dict get $tie_cells $value] tie_master tie_port
+    foreach group $groups {
+      set name "[$inst getName]_tie${value}_$ties"
+      set tie [odb::dbInst_create $block [$db findMaster $tie_master] $name]
+      set net [odb::dbNet_create $block "[$inst getName]_constant${value}_$ties"]
+      [$tie findITerm $tie_port] connect $net
+      set x 0
+      foreach pin $group {
+        lassign $pin pin_x pin_y iterm
+        $iterm disconnect
+        $iterm connect $net
+        incr x $pin_x
+        incr tied
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [lindex $group 0 1]
+      if {$y < $middle} {
+        set y [expr {$y - [dbu [expr {$macro_halo + 2 * $row_height}]]}]
+      } else {
+        set y [expr {$y + [dbu [expr {$macro_halo + $row_height}]]}]
+      }
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      $net setDoNotTouch 1
+      incr ties
+    }
+  }
+}
+
+# Buffers and inverters of the old tie trees that now drive nothing.
+set removed 0
+set swept 1
+while {$swept} {
+  set swept 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]
+        && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" : "Y"}]]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    if {$input_net ne "NULL" && [llength [$input_net getITerms]] + [llength [$input_net getBTerms]] == 0} {
+      odb::dbNet_destroy $input_net
+    }
+    incr removed
+    set swept 1
+  }
+}
+puts "Floorplan: $tied memory pins on $ties tie cells, $removed idle buffers removed"
 
 # ------------------------------------------------------------------------------
 # Pins by interface

@@ -24,15 +24,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # The TopMetal1 straps are the block's supply pins; TopMetal2 is left to the
-# chip. The rails join TopMetal1 by via stacks at every crossing. Metal5
-# straps parallel to the rails would need rail-long via arrays, which close
-# Metal2 to Metal4 across each rail they cover, so Metal5 carries supply over
-# the memories only.
+# chip. The rails join TopMetal1 by via stacks where they cross.
 define_pdn_grid -name cell_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid cell_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid cell_grid -layer TopMetal1 -width $top_strap_width \
   -pitch $top_strap_pitch -offset $top_strap_offset
 add_pdn_connect -grid cell_grid -layers {Metal1 TopMetal1}
+
+# The Metal5 straps join TopMetal1 only, since vias from a rail to a Metal5
+# strap above it would run the rail's length and close Metal2 to Metal4. In
+# the rails' own grid the router of the grid would look for such vias and
+# stop on the bands between straps (PDN-0179), so they form a grid of their
+# own.
+define_pdn_grid -name strap_grid -voltage_domains CORE
+add_pdn_stripe -grid strap_grid -layer Metal5 -width $core_strap_width \
+  -pitch $core_strap_pitch -offset $core_strap_offset
+add_pdn_connect -grid strap_grid -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------------------
 # Memory grid

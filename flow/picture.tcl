@@ -15,8 +15,10 @@ foreach lef $macro_lefs {
 read_def $build_dir/$stage/$design.def
 
 # Cells and memories over the supply straps; signal pins show at the edges.
-save_image -resolution 2 \
+set resolution [expr {[info exists env(RESOLUTION)] ? $env(RESOLUTION) : 2}]
+set image [expr {[info exists env(IMAGE)] ? $env(IMAGE) : "$build_dir/$stage/$design.png"}]
+save_image -resolution $resolution \
   -display_option {Layers/TopMetal1 false} \
   -display_option {Layers/TopVia1 false} \
   -display_option {Layers/Metal5 false} \
-  $build_dir/$stage/$design.png
+  $image

@@ -56,9 +56,12 @@ set scan_twins {
 
 set macro_halo       5.0        ;# rows kept clear around every memory, um
 set least_row_width  30.0       ;# shorter row pieces beside memories are dropped, um
-set bank_channel     80.0       ;# between the pin edges of a facing bank pair, um
+set least_channel    80.0       ;# between the pin edges of a facing bank pair, um
+set channel_share    0.6        ;# share of a channel's horizontal tracks for its own nets
+set stack_inset      40.0       ;# core edge to a bank stack, a second mouth for each channel, um
 set bank_gap         20.0       ;# between bank pairs standing back to back, um
-set channel_density  50         ;# largest cell density in a bank channel, percent
+set tie_fanout       8          ;# memory pins on one tie cell, the library's fanout limit
+set tie_span         60.0       ;# widest spread of the pins on one tie cell, um
 set macro_spacing    20.0       ;# between memories along the north edge, um
 set south_window     240.0      ;# south-centre pin window between the current memories, um
 set pin_margin       10.0       ;# pins kept this far from a macro or a corner, um
@@ -82,6 +85,12 @@ set track_pitches {
 # ------------------------------------------------------------------------------
 
 set rail_width          0.44
+# Metal5 straps run along the middle of a row, clear of the rails and of the
+# via stacks that join the rails to TopMetal1: 14 rows a pitch, the second
+# net 7 rows on, the first centre 5.5 rows up.
+set core_strap_width    2.0     ;# Metal5, horizontal, across the core
+set core_strap_pitch    52.92
+set core_strap_offset   20.79
 set macro_strap_width   1.8     ;# Metal5 over the memories' Metal4 supply pins
 set macro_strap_pitch   15.0
 set macro_strap_offset  2.0
@@ -114,6 +123,33 @@ set layer_adjustments {
 }
 set place_density       0.60
 set place_seed          1
+
+# ------------------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------------------
+
+set cts_cluster_size    8       ;# the library's fanout limit binds the leaves too
+set cts_root_buffer     sg13g2_buf_16
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_skew        0.15    ;# ns
+set memory_clock_lead   0.5     ;# memory clock pins ahead of the register leaves, ns
+set clock_tap_buffer    sg13g2_buf_8
+set setup_margin        0.0     ;# ns
+set slew_margin         20      ;# percent; extracted slews at the memory pins came out higher
+set hold_margin         0.1     ;# ns, covers the memories' input hold
+set eco_hold_margin     0.05    ;# ns, on extracted wires after routing
+set rc_rules            $platform_dir/IHP_rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      10      ;# percent below the antenna ratios
+# Plain fill only: the decap cells break rule M1.b.
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_gds            $platform_dir/gds/sg13g2_stdcell.gds
+set layer_tech          $platform_dir/sg13g2.lyt
 
 # ------------------------------------------------------------------------------
 # Scan

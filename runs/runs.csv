@@ -1,3 +1,9 @@
 run,source,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area
 r01_first_synthesis,38d9793 (N = 4),synthesis,-1.68,-103.4,,,,2368219 um2 cells and macros
 r02_trial_placement,N = 4 netlist of 38d9793 with fixes to eb1b1f3,detailed placement,0.18,0.0,,0.0995 (global placement),,51.9% starting utilization
+r03_bank_channels,trial placement before the channel fixes,detailed placement,-0.01,-0.01,,5% of die over (peak 206%),,53%
+r03_bank_channels,"86 um channels, stacks inset 40 um, shared ties, Metal5 straps",detailed placement,0.98,0.0,,0 (159 edges over adjusted capacity),,53%
+r04_first_route,Metal5 straps over the rails,detailed route,,,,0,1689 (router),54%
+r04_first_route,"Metal5 straps mid-row, sign-off timing subset",detailed route,0.673,0.0,0.018,0,0 (router),54%
+r05_first_signoff,whole sign-off of the r05 layout,GDS and sign-off,0.933,0.0,0.001,0,0,54.4%
+r05_first_signoff,"input port buffers added, --only electrical,slack,structure",GDS,0.801,0.0,0.043,0,0 (router),54%

@@ -43,8 +43,7 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay $crossing_limit -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
-# scan_mode is static in functional use (held low); it selects the reset
-# synchronizer bypass and the clock gates' test enable, so its paths are
-# bounded like the asynchronous resets and have no hold check.
-set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports scan_mode]
-set_false_path -hold -from [get_ports scan_mode]
+# scan_mode is held low in functional use (interface section 2). Case
+# analysis keeps the reset synchronizers in the path and the clock gates'
+# test enables off, so the raw resets reach only their synchronizers.
+set_case_analysis 0 [get_ports scan_mode]

@@ -168,8 +168,13 @@ gds: $(BUILD)/final/$(DESIGN).gds
 final: gds $(BUILD)/final/$(DESIGN).png
 
 # Sign-off reads the final DEF, GDS and the synthesized netlist.
+# The project's own checks run even when the sign-off command fails, so that
+# every miss is seen in one run.
 signoff: final
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck xcheck-netlist || status=1; \
+	exit $$status
 
 signoff-timing: final
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only slack,electrical,clocks,sdc,constrained,exceptions \

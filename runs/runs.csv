@@ -7,3 +7,4 @@ r04_first_route,Metal5 straps over the rails,detailed route,,,,0,1689 (router),5
 r04_first_route,"Metal5 straps mid-row, sign-off timing subset",detailed route,0.673,0.0,0.018,0,0 (router),54%
 r05_first_signoff,whole sign-off of the r05 layout,GDS and sign-off,0.933,0.0,0.001,0,0,54.4%
 r05_first_signoff,"input port buffers added, --only electrical,slack,structure",GDS,0.801,0.0,0.043,0,0 (router),54%
+r05b_checks,"770b6ef flow with input buffers, 62c9ed4 SDC",sign-off subset,0.801,0.0,0.043,0,,

@@ -23,11 +23,12 @@ RM_IHPSG13_1P_256x64_c2_bm_bist 2    784.48 x 118.78   0.186
 Total                           13                     1.115
 ============================== ===== ================= ============
 
-The standard-cell area of the trial netlist (run r02) was about 1.2 mm2, so
-the core came to 2,776.8 x 1,738.8 um (4.83 mm2) and the die, with a 10 um
-margin, to 2,796.9 x 1,758.8 um. Starting utilization was 51.9%. These
-figures are recomputed at every synthesis, and the current ones are given in
-the README with the run that made them.
+The netlist of the frozen RTL has 1.07 mm2 of standard cells, and 0.18 mm2
+more once its flops are swapped for scan flops, so the core is
+2,700.5 x 1,689.7 um (4.56 mm2, aspect 1.60) and starting utilization is
+51.9%, counted as cells with scan flops plus macros over the core (floorplan
+stage of run r05). The die adds a margin of 10 um on each side. These
+figures are recomputed at every synthesis.
 
 2. Macros
 =========
@@ -36,10 +37,11 @@ The window banks form two stacks of four in the middle band, at the west and
 east ends. In each stack two facing pairs share a horizontal channel, the
 upper bank in R0 and the lower in MX, so that both pin edges face the
 channel, and the pairs stand back to back 20 um apart. The channel width is
-derived from the live pins of a facing pair and the routing tracks per micron
-left after the layer adjustments, with a least width of 80 um. The capture,
-address and write registers of both banks of a pair are placed in its
-channel.
+derived from the live pins of a facing pair (168) and the horizontal tracks
+per micron left after the layer adjustments, with a least width of 80 um,
+which gives 86 um. Each stack stands 40 um inside the core edge, so every
+channel opens at both ends. The registers fed by a memory output are held at
+its pins during global placement.
 
 The datapath spine between the stacks holds the window read address, the
 alignment shifter, the SAD array and the coarse line buffer. The coarse

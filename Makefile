@@ -168,11 +168,12 @@ gds: $(BUILD)/final/$(DESIGN).gds
 final: gds $(BUILD)/final/$(DESIGN).png
 
 # Sign-off reads the final DEF, GDS and the synthesized netlist.
+# SIGNOFF_FLAGS adds options to the whole run, such as --record.
 # The project's own checks run even when the sign-off command fails, so that
 # every miss is seen in one run.
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck xcheck-netlist || status=1; \
 	exit $$status
 

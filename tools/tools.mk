@@ -35,6 +35,14 @@ define layout_stage
 	  -log $(BUILD)/$(1)/$(1).log flow/$(2).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
+# Hand-off timing view of one corner in a session of its own, and with the
+# slow corner the abstract. $(1): corner
+define layout_view
+	mkdir -p $(BUILD)/views
+	BUILD_DIR=$(BUILD) CORNER=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+	  -log $(BUILD)/views/views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/views/views_$(1).log; exit 1; }
+endef
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------

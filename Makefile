@@ -127,7 +127,7 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/picture.tcl
 # Flow: clock tree to GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route gds final signoff signoff-timing
+.PHONY: cts route gds views final signoff signoff-timing
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 
@@ -165,7 +165,17 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-final: gds $(BUILD)/final/$(DESIGN).png
+# Hand-off views: a timing view for each corner and the abstract.
+VIEW_CORNERS := slow typ fast
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(wildcard constraints/*.sdc)
+	$(call layout_view,$*)
+
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow.lib
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/views/$(DESIGN).lef
+
+final: gds $(BUILD)/final/$(DESIGN).png views
 
 # Sign-off reads the final DEF, GDS and the synthesized netlist.
 # SIGNOFF_FLAGS adds options to the whole run, such as --record.

@@ -35,6 +35,14 @@ define layout_stage
 	  -log $(BUILD)/$(1)/$(1).log flow/$(2).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
+# Functional ECO of a revision on the routed base layout. $(1): the revision's
+# build folder
+define revision_stage
+	mkdir -p $(1)/final
+	BUILD_DIR=$(BUILD) REVISION_DIR=$(1) LAYOUT_HOOKS=tools/hooks $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+	  -log $(1)/final/revision_eco.log flow/revision_eco.tcl > /dev/null 2>&1 || { tail -20 $(1)/final/revision_eco.log; exit 1; }
+endef
+
 # Hand-off timing view of one corner in a session of its own, and with the
 # slow corner the abstract. $(1): corner
 define layout_view

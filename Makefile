@@ -87,7 +87,7 @@ equiv-synth: $(BUILD)/synth/$(DESIGN).v
 
 # The EDGE_CLAMP revision is the base RTL with eco/edge_clamp.patch applied to
 # a copy, so that the base database still builds from rtl/.
-ECO_BUILD  := $(BUILD)/eco
+ECO_BUILD  := $(BUILD)/clamp
 ECO_DESIGN := designs/vp8_me_eco.json
 ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
               test=config_late,case=eco_edges,seed=10 test=smoke test=workload \
@@ -95,7 +95,7 @@ ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
               test=early_strip,seed=5 test=config_late,seed=6 \
               test=config_late,seed=7,case=splits test=resets,seed=8 test=resets,seed=9
 
-.PHONY: eco-rtl eco-bench eco-synth
+.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-equiv eco-scan-sim eco-signoff
 
 eco-rtl: $(ECO_BUILD)/rtl/me_window.v
 
@@ -108,8 +108,43 @@ $(ECO_BUILD)/rtl/me_window.v: $(wildcard rtl/*.v) eco/edge_clamp.patch
 eco-bench: eco-rtl
 	$(call simulate,$(ECO_BUILD)/rtl,$(ECO_BUILD)/bench,ECO_RUNS)
 
-eco-synth: eco-rtl
+eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
+
+$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/rtl/me_window.v
 	$(MAKE) synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+
+# Layout ECO on the routed base: the revision's netlist with the base's scan,
+# then the stage that has the routed base take it on.
+ECO_FINAL := $(ECO_BUILD)/final/$(DESIGN)
+
+$(ECO_BUILD)/layout/target.v: $(ECO_BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).odb scripts/eco_netlist.py
+	mkdir -p $(ECO_BUILD)/layout
+	python3 scripts/eco_netlist.py --target $(ECO_BUILD)/synth/$(DESIGN).v --base $(BUILD)/final/$(DESIGN).v \
+	  --settings flow/settings.tcl --out $@ --new-registers $(ECO_BUILD)/layout/new_registers.txt
+
+$(ECO_FINAL).odb: $(ECO_BUILD)/layout/target.v flow/revision_eco.tcl $(FLOW_FILES) $(SDC_FILES) $(TOOL_FILES)
+	$(call revision_stage,$(ECO_BUILD))
+
+$(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds.py
+	$(call gds_merge,$(ECO_FINAL))
+
+eco-layout: $(ECO_FINAL).gds
+
+# Equivalence of the revision's routed netlist with the patched RTL
+eco-equiv: $(ECO_FINAL).odb
+	$(MAKE) --no-print-directory equiv-netlist BUILD=$(BUILD) DESIGN_JSON=$(ECO_DESIGN) \
+	  EQUIV_NETLIST=$(ECO_FINAL).v EQUIV_STAGES=$(ECO_BUILD)/synth/stages EQUIV_OUT=$(ECO_BUILD)/equiv
+
+# Shift through every chain of the revision's routed netlist
+eco-scan-sim: $(ECO_FINAL).odb
+	$(MAKE) --no-print-directory scan-sim BUILD=$(ECO_BUILD) SCAN_LISTING=$(ECO_BUILD)/final/chains.txt \
+	  SCAN_NETLIST=$(ECO_FINAL).v -o $(ECO_BUILD)/scan_chains/$(DESIGN).odb
+
+eco-signoff: eco-layout
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv eco-scan-sim || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -157,11 +192,16 @@ MACROS      := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
 MACRO_LEFS  := $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM)/lef/$(macro).lef $(SRAM_VIEWS)/lef/$(macro).lef)))
 MACRO_GDS   := $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM)/gds/$(macro).gds $(SRAM_VIEWS)/gds/$(macro).gds)))
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
-	$(PYTHON) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) --map $(PLATFORM)/sg13g2.map \
+# $(1): the layout's path without its extension
+define gds_merge
+	$(PYTHON) flow/gds.py --def $(1).def --top $(DESIGN) --map $(PLATFORM)/sg13g2.map \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
 	  --gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(addprefix --gds ,$(MACRO_GDS)) \
-	  --out $@ > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	  --out $(1).gds > $(dir $(1))gds.log 2>&1 || { tail -20 $(dir $(1))gds.log; exit 1; }
+endef
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
+	$(call gds_merge,$(BUILD)/final/$(DESIGN))
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -254,11 +294,15 @@ scan-sim-fault: $(BUILD)/scan_chains/$(DESIGN).odb
 # Equivalence
 # ------------------------------------------------------------------------------
 
-.PHONY: equiv-placed
+.PHONY: equiv-placed equiv-netlist
 
 # The stitched netlist of the CI flow against the RTL
 equiv-placed: $(BUILD)/scan_chains/$(DESIGN).odb
 	$(call equivalence,$(BUILD)/scan_chains/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equiv_placed)
+
+# A netlist named on the command line against the RTL of DESIGN_JSON
+equiv-netlist:
+	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_OUT))
 
 # ------------------------------------------------------------------------------
 # Verification and CI

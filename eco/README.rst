@@ -45,7 +45,7 @@ sequencer (``u_receiver.edge_clamp`` and ``u_frame.mb_edge_clamp``), because
 nothing reads them in the base revision. The revision brings them back, so it
 adds ten flops in all. The following table compares the synthesized netlists
 of the base and patched RTL, made from the same checkout with ``make synth
-BUILD=build/eco/base`` and ``make eco-synth``.
+BUILD=build/clamp/base`` and ``make eco-synth``.
 
 =========================================== ============ ============
 Figure                                      Base         Revision
@@ -68,15 +68,19 @@ syntheses, so the unit figures above carry that noise.
 ======
 
 The base RTL stays as it is. ``make eco-rtl`` copies ``rtl/`` to
-``build/eco/rtl`` and applies ``edge_clamp.patch`` with ``patch -p1``. The
+``build/clamp/rtl`` and applies ``edge_clamp.patch`` with ``patch -p1``. The
 following table lists the targets.
 
 ============== =====================================================================
 Target         Function
 ============== =====================================================================
-eco-rtl        Patched copy of the RTL in build/eco/rtl
+eco-rtl        Patched copy of the RTL in build/clamp/rtl
 eco-bench      Testbench on the patched copy: the edge clamp cases and every base run
-eco-synth      Synthesis of the patched copy into build/eco/synth
+eco-synth      Synthesis of the patched copy into build/clamp/synth
+eco-layout     Layout ECO on the routed base, with GDS, in build/clamp/final
+eco-equiv      Equivalence of the revision's routed netlist with the patched RTL
+eco-scan-sim   Shift through all eight chains of the revision's routed netlist
+eco-signoff    The sign-off command on ``vp8_me_eco``, then eco-equiv and eco-scan-sim
 ============== =====================================================================
 
 The sign-off configuration ``signoff/vp8_me_eco.toml`` reads the patched copy
@@ -99,3 +103,33 @@ eco_off    0          border-extended, as in the base revision
 
 The base RTL fails eco_edges on every result beat and passes eco_off. The
 patched RTL passes both, and every base run of the testbench.
+
+5. Layout ECO
+=============
+
+The revision is laid out as an ECO on the routed, filled base database
+(``build/final``), by ``flow/revision_eco.tcl``. Outline, pins, memories,
+grid and clock tree stay. The steps are:
+
+1. ``scripts/eco_netlist.py`` gives the revision's synthesized netlist the
+   base layout's scan: every register keeps its scan twin, scan enable and
+   the scan data of its place in the chain, and each scan output is driven
+   by the last register of its chain. New registers become scan twins.
+2. The stage removes the fill, opens the router's incremental session and
+   has the base take on that netlist. Cells that still serve stay; the
+   buffers and hold cells of the row address nets, which the clamp now
+   drives, serve nothing and go.
+3. Each new register is moved onto the nearest ungated leaf of the clk tree
+   that has room under the fanout limit of 8, placed beside a register of
+   that leaf, and threaded into the scan chain in front of it. Its scan
+   enable and reset pins take the nearest net of their buffer trees with
+   room. The stage writes the new chain listing.
+4. New cells are legalised with every base cell locked, the changed nets
+   are routed, and timing is repaired on extracted wires with base cells
+   locked and no hold padding of ends that already meet the margin.
+5. Fill, checks, the hand-off netlist, SPEF and reports follow, as for the
+   base. ``changes.rpt`` lists every cell added, removed, moved or resized.
+
+The sign-off configuration ``signoff/vp8_me_eco.toml`` compares the result
+with the base database (``[frozen]``) and bounds the cells added and moved
+to 300.

@@ -12,3 +12,18 @@ repair_routed_timing \
   -extract_args [list -ext_model_file $::rc_rules] \
   -repair_args  {-skip_pin_swap} \
   -route_args   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+
+# The timer reads no slew on nets that case analysis holds constant, so the
+# loop above leaves them, while sign-off times their slew: a long scan_mode
+# branch to four clock gates' test enables was seen at 2.54 ns against a
+# limit of 2.51. A last pass repairs their slew alone (-case_ports) and routes
+# the nets that it changes.
+follow_edits
+repair_design -slew_margin $::slew_margin -case_ports
+set result [follow_edits -detailed \
+  -route_args   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] \
+  -extract_args [list -ext_model_file $::rc_rules]]
+puts "constant nets: $result"
+if {[dict get $result violations] > 0} {
+  error "[dict get $result violations] routing violations after the slew pass on constant nets"
+}

@@ -136,10 +136,23 @@ proc launch_arrival {inst {corner slow}} {
   expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}
 }
 
+# Worst hold slack into a memory's inputs at one corner, in ns.
+proc memory_hold {inst corner} {
+  set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]
+  with_output_to_variable text {
+    report_checks -path_delay min -to $pins -corner $corner -format end -digits 4
+  }
+  if {![regexp {([-0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    error "no hold check into [$inst getName] at $corner"
+  }
+  return $slack
+}
+
 # Clock arrival at each memory's clock pin against the mean arrival at the
-# registers that drive it, at both corners.
+# registers that drive it, and the worst hold slack into its inputs, at both
+# corners.
 proc report_memory_clocks {file} {
-  set lines [list [format "%-32s %10s %10s %10s %10s" memory slow_ns lead_ns fast_ns lead_ns]]
+  set lines [list [format "%-32s %8s %8s %8s %8s %8s %8s" memory slow_ns lead_ns hold_ns fast_ns lead_ns hold_ns]]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin "[$inst getName]/A_CLK"
@@ -147,11 +160,14 @@ proc report_memory_clocks {file} {
     set fast [clock_arrival $pin fast]
     set launch [launch_arrival $inst]
     set launch_fast [launch_arrival $inst fast]
-    lappend lines [format "%-32s %10.3f %10.3f %10.3f %10.3f" [$inst getName] $slow [expr {$launch - $slow}] \
-      $fast [expr {$launch_fast - $fast}]]
+    lappend lines [format "%-32s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" [$inst getName] \
+      $slow [expr {$launch - $slow}] [memory_hold $inst slow] \
+      $fast [expr {$launch_fast - $fast}] [memory_hold $inst fast]]
   }
   lappend lines [format "registers of clk, mean: %.3f ns slow, %.3f ns fast" \
     [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+  lappend lines "lead: mean clk arrival at the registers that drive the memory's inputs, less the arrival at its clock pin"
+  lappend lines "hold: worst hold slack into the memory's inputs"
   set out [open $file w]
   puts $out [join $lines \n]
   close $out

@@ -43,10 +43,12 @@ R6   At N = 3 the schedule exceeds 1,024 cycles       medium   II is 1,024 for N
                                                                                                                       ``runs/``
 R7   START during a frame's last macroblocks swaps    medium   Each macroblock takes configuration and position at    run ``config_late``
      configuration under macroblocks in flight                 its first beat, and START while BUSY gets PSLVERR
-R8   Hold into the SRAM inputs is largest at the      medium   Macro clock pins tapped ahead of the register leaves,  runs r04 and r05: memory clock lead
-     slow corner (0.85 to 1.0 ns)                              the rest repaired at both corners                      0.37 to 0.77 ns (slow), worst memory
-                                                                                                                      input hold +0.07 ns (slow), +0.05 ns
-                                                                                                                      (fast)
+R8   Hold into the SRAM inputs is largest at the      medium   Macro clock pins tapped ahead of the register leaves,  run r07 (``memory_clocks.rpt``):
+     slow corner (0.85 to 1.0 ns)                              the rest repaired at both corners                      memory clock lead 0.18 to 0.60 ns
+                                                                                                                      (slow) and 0.07 to 0.26 ns (fast),
+                                                                                                                      worst memory input hold +0.126 ns
+                                                                                                                      (slow), +0.068 ns (fast); sign-off
+                                                                                                                      hold +0.048 ns (fast)
 R9   The spine is crowded while the south band holds  medium   Outline sized from synthesis, bank channels derived    run r03 (global route overflow from
      only the sequencer                                        from the pin count and open at both ends; the          5% of the die to none); no density
                                                                south-band placement of the interpolator is not        map was drawn (open)

@@ -162,7 +162,7 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/picture.tcl
 # Flow: clock tree to GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route gds views final signoff signoff-timing
+.PHONY: cts route gds views final signoff base-signoff signoff-timing
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 
@@ -220,8 +220,15 @@ final: gds $(BUILD)/final/$(DESIGN).png views
 # Sign-off reads the final DEF, GDS and the synthesized netlist.
 # SIGNOFF_FLAGS adds options to the whole run, such as --record.
 # The project's own checks run even when the sign-off command fails, so that
-# every miss is seen in one run.
-signoff: final
+# every miss is seen in one run. make signoff signs off the base and then the
+# edge clamp revision, one whole run after the other.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory base-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+base-signoff: final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck xcheck-netlist || status=1; \

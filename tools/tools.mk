@@ -44,11 +44,12 @@ define revision_stage
 endef
 
 # Hand-off timing view of one corner in a session of its own, and with the
-# slow corner the abstract. $(1): corner
+# slow corner the abstract. $(1): corner, $(2): layout folder, $(3): views
+# folder
 define layout_view
-	mkdir -p $(BUILD)/views
-	BUILD_DIR=$(BUILD) CORNER=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
-	  -log $(BUILD)/views/views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/views/views_$(1).log; exit 1; }
+	mkdir -p $(3)
+	BUILD_DIR=$(BUILD) CORNER=$(1) LAYOUT_DIR=$(2) VIEWS_DIR=$(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+	  -log $(3)/views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(3)/views_$(1).log; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------

@@ -21,6 +21,9 @@ endif
 SDC_FILES  := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/settings.tcl flow/common.tcl
 
+# Corners of the hand-off timing views
+VIEW_CORNERS := slow typ fast
+
 # ------------------------------------------------------------------------------
 # Reference model
 # ------------------------------------------------------------------------------
@@ -95,7 +98,7 @@ ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
               test=early_strip,seed=5 test=config_late,seed=6 \
               test=config_late,seed=7,case=splits test=resets,seed=8 test=resets,seed=9
 
-.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-equiv eco-scan-sim eco-signoff
+.PHONY: eco-rtl eco-bench eco-synth eco-views eco-layout eco-equiv eco-scan-sim eco-signoff
 
 eco-rtl: $(ECO_BUILD)/rtl/me_window.v
 
@@ -128,7 +131,14 @@ $(ECO_FINAL).odb: $(ECO_BUILD)/layout/target.v flow/revision_eco.tcl $(FLOW_FILE
 $(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds.py
 	$(call gds_merge,$(ECO_FINAL))
 
-eco-layout: $(ECO_FINAL).gds
+$(ECO_BUILD)/views/$(DESIGN)_%.lib: $(ECO_FINAL).odb flow/views.tcl $(wildcard constraints/*.sdc)
+	$(call layout_view,$*,$(ECO_BUILD)/final,$(ECO_BUILD)/views)
+
+$(ECO_BUILD)/views/$(DESIGN).lef: $(ECO_BUILD)/views/$(DESIGN)_slow.lib
+
+eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(DESIGN)_$(corner).lib) $(ECO_BUILD)/views/$(DESIGN).lef
+
+eco-layout: $(ECO_FINAL).gds eco-views
 
 # Equivalence of the revision's routed netlist with the patched RTL
 eco-equiv: $(ECO_FINAL).odb
@@ -206,10 +216,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 gds: $(BUILD)/final/$(DESIGN).gds
 
 # Hand-off views: a timing view for each corner and the abstract.
-VIEW_CORNERS := slow typ fast
-
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(wildcard constraints/*.sdc)
-	$(call layout_view,$*)
+	$(call layout_view,$*,$(BUILD)/final,$(BUILD)/views)
 
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow.lib
 

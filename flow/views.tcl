@@ -10,6 +10,8 @@
 # every input arc.
 #
 # CORNER: slow, typ or fast. The abstract is written with the slow corner.
+# LAYOUT_DIR: folder of the final layout, default build/final; VIEWS_DIR:
+# folder of the views, default build/views.
 
 source flow/common.tcl
 
@@ -28,13 +30,14 @@ read_liberty $platform_dir/lib/$cell_name
 foreach master $macro_masters {
   read_liberty [kit_view lib $master $macro_suffix]
 }
-read_db $build_dir/final/$design.odb
+set layout_dir [expr {[info exists env(LAYOUT_DIR)] ? $env(LAYOUT_DIR) : "$build_dir/final"}]
+set views [expr {[info exists env(VIEWS_DIR)] ? $env(VIEWS_DIR) : "$build_dir/views"}]
+read_db $layout_dir/$design.odb
 
 # ------------------------------------------------------------------------------
 # Constraints without driving cells
 # ------------------------------------------------------------------------------
 
-set views $build_dir/views
 set sdc_copy $views/sdc_$corner
 file mkdir $sdc_copy
 set dropped 0
@@ -63,7 +66,7 @@ set_propagated_clock [all_clocks]
 # Views
 # ------------------------------------------------------------------------------
 
-read_spef $build_dir/final/$design.spef
+read_spef $layout_dir/$design.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib

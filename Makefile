@@ -342,9 +342,8 @@ ci-cases:
 # placement as well. The proof takes about 90 s, so its budget is cut to
 # 600 s to bound a run that finds no answer. The shift and four-state
 # simulations take under a minute together, so they run on every landing too.
-# The edge clamp revision's bench (under a minute), and its layout ECO with
-# the routed base that it needs, its proof and its scan shift (about ten
-# minutes), run as well, so that the scripted ECO stage stays in working order.
+# The edge clamp revision's bench takes under a minute, so it runs too. Its
+# layout ECO needs the routed base, so it runs under make signoff only.
 ci:
 	mkdir -p $(BUILD)/ci
 	python3 model/test_model.py
@@ -358,4 +357,4 @@ ci:
 	  --out $(BUILD)/signoff/ci_early > $(BUILD)/ci/early.log 2>&1 || { tail -20 $(BUILD)/ci/early.log; exit 1; }
 	$(call signoff_verdict,$(BUILD)/ci/early.log)
 	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist
-	$(MAKE) --no-print-directory eco-bench eco-layout eco-equiv eco-scan-sim
+	$(MAKE) --no-print-directory eco-bench

@@ -1,7 +1,7 @@
 name,figure,value
 vp8_me,bench_cycles_per_mb,1066.6
 vp8_me,bench_latency_cycles,1200
-vp8_me,cell_area_um2,1.36023e+06
+vp8_me,cell_area_um2,1.3603e+06
 vp8_me,core_area_um2,4.56289e+06
 vp8_me,die_area_um2,4.6511e+06
 vp8_me,excepted_endpoints,2280
@@ -10,7 +10,7 @@ vp8_me,hold_slack_ns,0.048495
 vp8_me,max_delays_ns,7.272
 vp8_me,period_ns,7.272
 vp8_me,power_mw,103.968
-vp8_me,setup_slack_ns,1.08002
+vp8_me,setup_slack_ns,1.07921
 vp8_me,synth_cells,60111
 vp8_me,timed_endpoints,54888
-vp8_me,wire_length_um,4.56363e+06
+vp8_me,wire_length_um,4.56369e+06

@@ -9,3 +9,4 @@ r05_first_signoff,whole sign-off of the r05 layout,GDS and sign-off,0.933,0.0,0.
 r05_first_signoff,"input port buffers added, --only electrical,slack,structure",GDS,0.801,0.0,0.043,0,0 (router),54%
 r05b_checks,"770b6ef flow with input buffers, 62c9ed4 SDC",sign-off subset,0.801,0.0,0.043,0,,
 r07_clean_signoff,"make signoff from a clean checkout of 77bb9ef, THREADS=8",GDS and whole sign-off,1.080,0.0,0.048,0,0,"1360200 um2 cells, 51.9% starting utilization"
+r08_clean_signoff,"make signoff from a clean checkout of 15da9a2, THREADS=8",GDS and whole sign-off (SIGNOFF PASS),1.079,0.0,0.048,0,0,"1360300 um2 cells, 51.9% starting utilization"

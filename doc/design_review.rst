@@ -1,6 +1,6 @@
-=============================================
+================================================
 Warta-ME motion estimation engine: design review
-=============================================
+================================================
 
 1. Scope
 ========
@@ -31,8 +31,8 @@ R3   A reset of one domain alone loses configuration  high     In-reset flags, t
      or creates a START                                        in reset, last-seen reloaded on leaving reset, held
                                                                configuration retaken (specification 7.1)
 R4   A hit at (+10, 0) expands past x = 40, and a     medium   Regions are shifted inward before the search, and      run ``edges`` (motion at and beyond
-     clamp after the search reports another position's         sub-sample neighbours beyond the range are never       each corner of the range)
-     cost                                                      chosen (specification 3.3, 3.4)
+     clamp after the search reports another                    sub-sample neighbours beyond the range are never       each corner of the range)
+     position's cost                                           chosen (specification 3.3, 3.4)
 R5   231 coarse positions read 168 words of the       medium   Changed from the plan: the four-row line buffer is     run ``workload`` (phase ends by
      coarse memory, more than the compute budget               prefilled during the load phase, then one row of 12    t = 204, fixed latency checked)
                                                                words is read per vertical position on one port

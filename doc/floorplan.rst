@@ -1,6 +1,6 @@
-==========================================
+============================================
 Warta-ME motion estimation engine: floorplan
-==========================================
+============================================
 
 1. Outline
 ==========
@@ -13,15 +13,15 @@ runs west to east.
 
 The following table gives the macro areas from the kit's views.
 
-============================== ===== ================= ============
-Macro                          Count Size (um)         Area (mm2)
-============================== ===== ================= ============
-RM_IHPSG13_2P_256x32_c2_bm_bist 8    702.83 x 136.97   0.770
-RM_IHPSG13_2P_256x16_c2_bm_bist 1    419.95 x 136.97   0.058
-RM_IHPSG13_1P_64x64_c2_bm_bist  2    784.48 x 64.36    0.101
-RM_IHPSG13_1P_256x64_c2_bm_bist 2    784.48 x 118.78   0.186
-Total                           13                     1.115
-============================== ===== ================= ============
+=============================== ===== ================= ============
+Macro                           Count Size (um)         Area (mm2)
+=============================== ===== ================= ============
+RM_IHPSG13_2P_256x32_c2_bm_bist 8     702.83 x 136.97   0.770
+RM_IHPSG13_2P_256x16_c2_bm_bist 1     419.95 x 136.97   0.058
+RM_IHPSG13_1P_64x64_c2_bm_bist  2     784.48 x 64.36    0.101
+RM_IHPSG13_1P_256x64_c2_bm_bist 2     784.48 x 118.78   0.186
+Total                           13                      1.115
+=============================== ===== ================= ============
 
 The netlist of the frozen RTL has 1.07 mm2 of standard cells, and 0.18 mm2
 more once its flops are swapped for scan flops, so the core is

@@ -1,6 +1,6 @@
-==========================================
+============================================
 Warta-ME motion estimation engine: interface
-==========================================
+============================================
 
 1. Overview
 ===========

@@ -1,6 +1,6 @@
-===============================================
+================================================
 Warta-ME motion estimation engine: specification
-===============================================
+================================================
 
 1. Design
 =========
@@ -259,15 +259,15 @@ rate of a component of magnitude m is:
 mvrate(e) is the sum of the two components' rates. The 16x16 mode rates,
 with the probabilities p_0 to p_3 of section 3.2, are:
 
-====== ===========================================================
-Mode   Rate
-====== ===========================================================
-ZERO   c0(p_0)
+======= ===========================================================
+Mode    Rate
+======= ===========================================================
+ZERO    c0(p_0)
 NEAREST c1(p_0) + c0(p_1)
-NEAR   c1(p_0) + c1(p_1) + c0(p_2)
-NEW    c1(p_0) + c1(p_1) + c1(p_2) + c0(p_3) + mvrate(q - best)
-SPLIT  c1(p_0) + c1(p_1) + c1(p_2) + c1(p_3)
-====== ===========================================================
+NEAR    c1(p_0) + c1(p_1) + c0(p_2)
+NEW     c1(p_0) + c1(p_1) + c1(p_2) + c0(p_3) + mvrate(q - best)
+SPLIT   c1(p_0) + c1(p_1) + c1(p_2) + c1(p_3)
+======= ===========================================================
 
 rate16(q) is the least rate of the modes that give q: ZERO if q = 0,
 NEAREST if q = nearest, NEAR if q = near, and NEW always. mode16 reports that
@@ -308,14 +308,14 @@ block is k:
 
 The partition's options, each with its vector, SAD and rate, are:
 
-====== ================================ ============================================
-Option Offered when                     Rate
-====== ================================ ============================================
-LEFT   L is 0 or a held vector (times 4) c0(r_0)
-ABOVE  A is 0 or a held vector (times 4) c1(r_0) + c0(r_1)
-ZERO   always                           c1(r_0) + c1(r_1) + c0(r_2)
-NEW    always, with the first held one  c1(r_0) + c1(r_1) + c1(r_2) + mvrate(4h - best)
-====== ================================ ============================================
+====== ================================== ============================================
+Option Offered when                       Rate
+====== ================================== ============================================
+LEFT   L is 0 or a held vector (times 4)  c0(r_0)
+ABOVE  A is 0 or a held vector (times 4)  c1(r_0) + c0(r_1)
+ZERO   always                             c1(r_0) + c1(r_1) + c0(r_2)
+NEW    always, with the first held one    c1(r_0) + c1(r_1) + c1(r_2) + mvrate(4h - best)
+====== ================================== ============================================
 
 The SAD of an option is that of the held candidate with its vector, or the
 zero SAD for the zero vector. Each option costs SAD + floor(lambda x rate /

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 r05b: fixes of the first sign-off's misses
-=========================================
+==========================================
 
 The whole sign-off run r05 failed structure, crossings, electrical and
 record (``r05_signoff_failures.txt``). The fixes were:

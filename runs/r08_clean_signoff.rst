@@ -1,6 +1,6 @@
-==================================================
+===================================================
 r08: SIGNOFF PASS of the base from a clean checkout
-==================================================
+===================================================
 
 1. Run
 ======

@@ -133,3 +133,36 @@ grid and clock tree stay. The steps are:
 The sign-off configuration ``signoff/vp8_me_eco.toml`` compares the result
 with the base database (``[frozen]``) and bounds the cells added and moved
 to 300.
+
+6. Results
+==========
+
+The following table gives the layout ECO on the base of run r08 (the same
+layout, rebuilt from commit 15da9a2 onward), as its stage report
+(``changes.rpt``, ``new_registers.rpt``) and a sign-off subset run on it
+(``signoff run signoff/vp8_me_eco.toml --only
+frozen,goals,electrical,slack,structure,crossings``) give them.
+
+=================================== ===========================================
+Figure                              Value
+=================================== ===========================================
+Cells added                         180: 72 gates, 10 flops, 16 inverters and
+                                    8 tie cells of the netlist update, 34
+                                    buffers of slew and fanout repair, 40 of
+                                    setup repair
+Base cells moved or resized         0
+Base cells removed                  44 buffers and hold cells of the row
+                                    address nets
+Setup / hold slack (sign-off)       +0.903 / +0.048 ns
+Frozen, electrical, structure,      pass
+crossings
+Routed netlist against patched RTL  EQUIVALENT (equivalence checker, 130 s)
+Scan shift                          all 8 chains, 1,798 to 1,803 flops on clk
+=================================== ===========================================
+
+The ungated clk leaves with room under the fanout limit lie 520 to 670 um
+from the places that the netlist update first gave the new flops, which sit
+among the decision unit's gated leaves. Each new flop is therefore placed on
+its leaf and its data wires carry the distance. That cost one setup path
+(``coarse_edges[3]``, -0.308 ns before repair), which the 40 setup buffers
+mended.

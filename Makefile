@@ -162,7 +162,12 @@ eco-signoff: eco-layout
 
 PICTURE_STAGES := floorplan grid place
 
-pictures: $(foreach stage,$(PICTURE_STAGES),$(BUILD)/$(stage)/$(DESIGN).png)
+pictures: $(foreach stage,$(PICTURE_STAGES),$(BUILD)/$(stage)/$(DESIGN).png) $(BUILD)/place/density.png
+
+# Standard-cell density of the detailed placement in 20 um bins (doc/density.png)
+$(BUILD)/place/density.png: $(BUILD)/place/$(DESIGN).odb scripts/density_map.py
+	python3 scripts/density_map.py --def $(BUILD)/place/$(DESIGN).def --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --out $@
 
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=$* BUILD_DIR=$(BUILD) openroad -no_splash -exit flow/picture.tcl \

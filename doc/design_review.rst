@@ -50,9 +50,10 @@ R8   Hold into the SRAM inputs is largest at the      medium   Macro clock pins 
                                                                                                                       (slow), +0.068 ns (fast); sign-off
                                                                                                                       hold +0.048 ns (fast)
 R9   The spine is crowded while the south band holds  medium   Outline sized from synthesis, bank channels derived    run r03 (global route overflow from
-     only the sequencer                                        from the pin count and open at both ends; the          5% of the die to none); no density
-                                                               south-band placement of the interpolator is not        map was drawn (open)
-                                                               fenced yet
+     only the sequencer                                        from the pin count and open at both ends; the          5% of the die to none); density map
+                                                               south-band placement of the interpolator is not        of the r08 placement in the
+                                                               fenced                                                 floorplan document (207 of 8,520
+                                                                                                                      free 20 um bins over 80% full)
 S1   With the edge bit set the fetch unit drops       high     Every strip always has 128 beats, border rows          run ``edges`` (strips counted by
      border rows, and the engine, which counts 128             included, with arbitrary data when the bit is set      beats), specification of the
      beats a strip, misplaces every later strip                (interface 4.1)                                        revision's clamp

@@ -54,6 +54,14 @@ the sub-sample SAD path sit in the south band next to the spine.
 
 Every macro has a halo of 5 um in which no cell is placed.
 
+The following picture gives the standard-cell density of the detailed
+placement of run r08 in 20 um bins, from white (empty) to black (full), with
+the memories in blue. It is written by ``scripts/density_map.py`` (``make
+pictures``). Of the 8,520 bins outside the memories, 207 are over 80% full.
+
+.. image:: density.png
+   :width: 548
+
 3. Pins
 =======
 

@@ -77,6 +77,7 @@
       "+test=edges +seed=2",
       "+test=splits +seed=3",
       "+test=subpel +seed=4",
+      "+test=neighbours +seed=11",
       "+test=early_strip +seed=5",
       "+test=config_late +seed=6",
       "+test=config_late +seed=7 +case=splits",

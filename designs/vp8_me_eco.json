@@ -82,7 +82,6 @@
       "+test=config_late +seed=6",
       "+test=config_late +seed=7 +case=splits",
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=config_late +seed=10 +case=eco_edges",
       "+test=edges +seed=11 +case=eco_off"
     ]

@@ -104,6 +104,11 @@ eco_off    0          border-extended, as in the base revision
 The base RTL fails eco_edges on every result beat and passes eco_off. The
 patched RTL passes both, and every base run of the testbench.
 
+``make eco-bench`` runs the two cases (eco_edges twice) and all eleven base
+runs on the patched RTL. The sign-off command takes at most 12 runs, so the
+revision's design file (``designs/vp8_me_eco.json``) holds the base runs
+without the second seed of the resets run, plus eco_edges and eco_off.
+
 5. Layout ECO
 =============
 

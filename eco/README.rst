@@ -142,11 +142,9 @@ to 300.
 6. Results
 ==========
 
-The following table gives the layout ECO on the base of run r08 (the same
-layout, rebuilt from commit 15da9a2 onward), as its stage report
-(``changes.rpt``, ``new_registers.rpt``) and a sign-off subset run on it
-(``signoff run signoff/vp8_me_eco.toml --only
-frozen,goals,electrical,slack,structure,crossings``) give them.
+The following table gives the layout ECO on the base of run r08, as its
+stage report (``changes.rpt``, ``new_registers.rpt``) and the whole sign-off
+run r09 (SIGNOFF PASS, ``runs/``) give them.
 
 =================================== ===========================================
 Figure                              Value
@@ -159,9 +157,9 @@ Base cells moved or resized         0
 Base cells removed                  44 buffers and hold cells of the row
                                     address nets
 Setup / hold slack (sign-off)       +0.903 / +0.048 ns
-Frozen, electrical, structure,      pass
-crossings
-Routed netlist against patched RTL  EQUIVALENT (equivalence checker, 130 s)
+Sign-off checks                     30 pass, frozen and the cell budget
+                                    among them; 4 not applicable
+Routed netlist against patched RTL  EQUIVALENT (equivalence checker, 89 s)
 Scan shift                          all 8 chains, 1,798 to 1,803 flops on clk
 =================================== ===========================================
 

@@ -14,3 +14,19 @@ vp8_me,setup_slack_ns,1.07921
 vp8_me,synth_cells,60111
 vp8_me,timed_endpoints,54888
 vp8_me,wire_length_um,4.56369e+06
+vp8_me_eco,bench_cycles_per_mb,1066.6
+vp8_me_eco,bench_latency_cycles,1200
+vp8_me_eco,cell_area_um2,1.3623e+06
+vp8_me_eco,core_area_um2,4.56289e+06
+vp8_me_eco,die_area_um2,4.6511e+06
+vp8_me_eco,eco_cells_changed,180
+vp8_me_eco,excepted_endpoints,2288
+vp8_me_eco,exceptions,14
+vp8_me_eco,hold_slack_ns,0.048495
+vp8_me_eco,max_delays_ns,7.272
+vp8_me_eco,period_ns,7.272
+vp8_me_eco,power_mw,104.052
+vp8_me_eco,setup_slack_ns,0.903472
+vp8_me_eco,synth_cells,60106
+vp8_me_eco,timed_endpoints,54932
+vp8_me_eco,wire_length_um,4.59886e+06

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 64000                      # twice the planned 32,000: a ceiling, not the size target
+cells = 64000                      # twice the 32,000 of the original estimate: a ceiling, not the size target
 
 [limits]
 ir_drop_pct = 3                    # per rail, static
@@ -88,3 +88,11 @@ max    = 1100
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles: first current beat to first result beat
 max    = 2400
+
+# ------------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"            # 2,720.5 x 1,709.7 um die from 52% starting utilization, 1.6:1
+max    = 4660000

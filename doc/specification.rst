@@ -7,7 +7,7 @@ Warta-ME motion estimation engine: specification
 
 ``vp8_me`` finds the motion of each 16x16 luma macroblock of a 720p30 VP8
 encoder against one reference frame. It is a flat IHP SG13G2 block of about
-32,000 standard cells and 13 SRAM macros, clocked at 137.5 MHz. Each
+57,000 standard cells and 13 SRAM macros, clocked at 137.5 MHz. Each
 macroblock gets a coarse exhaustive search of a 4:1 decimated window over
 +/-40 horizontal and +/-20 vertical samples, a full-sample refinement around
 the two best coarse hits and the three VP8 predictors, a quarter-sample
@@ -426,6 +426,32 @@ me_sequencer      u_sequencer   reset synchronizers, APB slave and registers, cl
 
 All signals between units are on ``clk`` and are registered at the sender
 unless stated. Vectors are two's complement with the widths given.
+
+The planned size is about 57,000 cells, buffers and ties aside. The
+original estimate of about 32,000 cells was made before the units were
+written and did not count the held candidates, the filters or the window's
+capture registers at their final widths. The following table gives the size
+of each unit from the synthesis of the frozen RTL at N = 3, the smallest
+accepted value (``unit_cells.rpt`` of the synthesis stage, run r10).
+
+============= ======= ======= ======= ======== =======
+Instance      Logic   Flops   Total   Buffers  Macros
+============= ======= ======= ======= ======== =======
+u_window      10,333  2,837   13,170  1,259    11
+u_sad         6,135   1,106   7,241   153      0
+u_interp      10,858  1,526   12,384  258      0
+u_decision    15,866  6,909   22,775  1,137    2
+u_sequencer   1,082   345     1,427   42       0
+vp8_me        168     0       168     97       0
+Total         44,442  12,723  57,165  2,946    13
+============= ======= ======= ======= ======== =======
+
+The decision unit is the largest because it holds every candidate's vector,
+SAD and rate for all partitions until the split and mode choices, about
+3,000 bits of flops at N = 3. The interpolator's size is set by its sixteen
+six-tap filters, eight for each pass. The window manager's size is set by
+the alignment shifter, which selects any sample offset of the bank words,
+and by the stream input and capture registers.
 
 6.2 Sequencer outputs
 ---------------------

@@ -63,3 +63,26 @@ survivors. No whole run has followed that change.
 The sign-off command reports rebuilt, levels and faults as not applicable
 to this configuration, and record as not compared in a run that writes it.
 The design is flat, so flat timing across a hierarchy does not apply.
+
+5. Known weaknesses
+===================
+
+The revision signed off with two weaknesses that a later revision should
+not repeat.
+
+The ten new flops sit on ungated clk leaves 520 to 670 um from the logic
+that the netlist update placed them by. The leaves near that logic are the
+decision unit's gated ones, the nearest ungated leaves with room under the
+fanout limit are that far away, and the clock tree is frozen. Their data wires
+carry the distance, and the one path that missed setup before repair, from
+``u_sequencer.u_frame.mb_y[1]`` to ``u_window.coarse_edges[3]``, took 40
+setup buffers. A leaf buffer next to the new flops would remove both, but
+it changes the frozen tree. Within the freeze, spare clk leaves with room,
+left in the base near the window manager's edge logic, would serve the
+next revision.
+
+Hold at the fast corner is +0.048 ns into the data input of
+``u_window.u_current_0``, as in the base (r08). It is met with the 0.05 ns
+hold uncertainty already counted, but it is the thinnest margin of the
+block. Raising the routed repair's hold margin on extracted wires (now
+0.05 ns) would pad that path further at the cost of a few hold cells.

@@ -153,8 +153,37 @@ eco-scan-sim: $(ECO_FINAL).odb
 eco-signoff: eco-layout
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-equiv eco-scan-sim || status=1; \
+	$(MAKE) --no-print-directory eco-equiv eco-scan-sim check-pins check-pins-fault || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------------------
+
+.PHONY: check-pins check-pins-fault
+
+PIN_DOC := doc/integration.rst
+
+# The pin table of the integration notes against the abstract of each
+# revision, the base first. A missing abstract fails, and no layout is built.
+check-pins:
+	status=0; \
+	python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(BUILD)/views/$(DESIGN).lef || status=1; \
+	python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(ECO_BUILD)/views/$(DESIGN).lef || status=1; \
+	exit $$status
+
+# A copy of the base abstract with res_valid moved 0.01 um along the east
+# edge must fail on that pin alone.
+check-pins-fault:
+	mkdir -p $(BUILD)/pin_fault
+	awk -v CONVFMT=%.3f -v OFMT=%.3f '/^  PIN res_valid$$/ { pin = 1 } \
+	  pin && $$1 == "RECT" { $$3 += 0.01; $$5 += 0.01; pin = 0 } { print }' \
+	  $(BUILD)/views/$(DESIGN).lef > $(BUILD)/pin_fault/$(DESIGN).lef
+	! cmp -s $(BUILD)/views/$(DESIGN).lef $(BUILD)/pin_fault/$(DESIGN).lef
+	! python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(BUILD)/pin_fault/$(DESIGN).lef \
+	  > $(BUILD)/pin_fault/check.log
+	grep -x 'pin_table: 1 difference between .*' $(BUILD)/pin_fault/check.log
+	grep -x '  res_valid: at .* um in the table, .* um in the abstract, moved 0.01 um' $(BUILD)/pin_fault/check.log
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -8,9 +8,11 @@ Warta-ME motion estimation engine: design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by reviewers who took no part in it. Each finding gives a failing
 case worked through the plan. A second set of cases (S1 to S3) came from a
-later reading of the plan and the requirements. No requirement was eased for
-any finding. The column *Covered by* names the testbench run (section 3 of
-the testbench notes) or the layout run (``runs/``) that shows the fix.
+later reading of the plan and the requirements, and S4 and S5 from a
+reading of the RTL against the interface document before release 1.0. No
+requirement was eased for any finding. The column *Covered by* names the
+testbench run (section 3 of the testbench notes) or the layout run
+(``runs/``) that shows the fix.
 
 2. Findings
 ===========
@@ -65,4 +67,12 @@ S3   A second START decided 60 ns after the first     medium   A start-pending b
      still sees BUSY low and reaches a busy core               accepted START and cleared when BUSY returns or the    back at random clock phase)
                                                                core is reset, and BUSY as read covers it
                                                                (interface 8.2, 8.3)
+S4   presetn falls within the setup time of the clk   medium   None in release 1.0, whose RTL is frozen. The         no run; simulation cannot show a
+     edge at which the core takes a START or a                 interface forbids presetn in the 12-cycle window      setup-window event, so it is listed
+     configuration change, and part of the core takes          after such a transfer (interface 9). A later revision open
+     it, since the APB-alive flag clears at once and           should assert the flag through its synchronizer
+     gates the one-cycle terms
+S5   After presetn alone, a write of the reset value  low      None in release 1.0. The interface states the         run resets (step 10: the core keeps
+     of LAMBDA or CONTROL does not reach the core,             behaviour (interface 9), and a core reset or a write  lambda through presetn); the write
+     which keeps its earlier configuration                     of another value brings the core back in step         of the reset value: no run
 ==== ================================================ ======== ===================================================== ====================================

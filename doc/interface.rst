@@ -20,36 +20,39 @@ initiation interval, never the results.
 ========
 
 Every data port is registered at the boundary. The following table lists the
-ports.
+ports. The reset column gives the value that an output takes as soon as the
+reset of its clock is asserted (``rst_n`` for ``clk``, ``presetn`` for
+``pclk``), and holds until the reset ends.
 
-============== ===== ===== ===== ======= ===============================================
-Port           Dir   Width Edge  Clock   Function
-============== ===== ===== ===== ======= ===============================================
-clk            in    1     south         Core clock, 137.5 MHz
-rst_n          in    1     south         Core reset, active low, asynchronous assertion
-pclk           in    1     south         APB clock, 50 MHz, asynchronous to clk
-presetn        in    1     south         APB reset, active low, asynchronous assertion
-ref_valid      in    1     west  clk     Reference beat valid
-ref_data       in    64    west  clk     Reference beat, eight samples
-cur_valid      in    1     west  clk     Current beat valid
-cur_data       in    64    west  clk     Current beat, eight samples
-res_valid      out   1     east  clk     Result beat valid
-res_data       out   64    east  clk     Result beat
-apb_psel       in    1     south pclk    APB3 select
-apb_penable    in    1     south pclk    APB3 enable
-apb_pwrite     in    1     south pclk    APB3 write
-apb_paddr      in    12    south pclk    APB3 byte address
-apb_pwdata     in    32    south pclk    APB3 write data
-apb_prdata     out   32    south pclk    APB3 read data
-apb_pready     out   1     south pclk    APB3 ready
-apb_pslverr    out   1     south pclk    APB3 slave error
-scan_en        in    1     south         Scan shift enable
-scan_mode      in    1     south         Scan test mode
-scan_in        in    8     south         Scan chain inputs (chains 0 to 6 on clk, 7 on pclk)
-scan_out       out   8     south         Scan chain outputs
-============== ===== ===== ===== ======= ===============================================
+============== ===== ===== ===== ===== ======= ===============================================
+Port           Dir   Width Reset Edge  Clock   Function
+============== ===== ===== ===== ===== ======= ===============================================
+clk            in    1     -     south         Core clock, 137.5 MHz
+rst_n          in    1     -     south         Core reset, active low, asynchronous assertion
+pclk           in    1     -     south         APB clock, 50 MHz, asynchronous to clk
+presetn        in    1     -     south         APB reset, active low, asynchronous assertion
+ref_valid      in    1     -     west  clk     Reference beat valid
+ref_data       in    64    -     west  clk     Reference beat, eight samples
+cur_valid      in    1     -     west  clk     Current beat valid
+cur_data       in    64    -     west  clk     Current beat, eight samples
+res_valid      out   1     0     east  clk     Result beat valid
+res_data       out   64    0     east  clk     Result beat
+apb_psel       in    1     -     south pclk    APB3 select
+apb_penable    in    1     -     south pclk    APB3 enable
+apb_pwrite     in    1     -     south pclk    APB3 write
+apb_paddr      in    12    -     south pclk    APB3 byte address
+apb_pwdata     in    32    -     south pclk    APB3 write data
+apb_prdata     out   32    0     south pclk    APB3 read data
+apb_pready     out   1     0     south pclk    APB3 ready
+apb_pslverr    out   1     0     south pclk    APB3 slave error
+scan_en        in    1     -     south         Scan shift enable
+scan_mode      in    1     -     south         Scan test mode
+scan_in        in    8     -     south         Scan chain inputs (chains 0 to 6 on clk, 7 on pclk)
+scan_out       out   8     -     south         Scan chain outputs
+============== ===== ===== ===== ===== ======= ===============================================
 
-In functional use ``scan_en`` and ``scan_mode`` must be held low.
+In functional use ``scan_en`` and ``scan_mode`` must be held low, and
+``scan_out`` carries no function.
 
 3. Samples and beats
 ====================
@@ -140,6 +143,15 @@ processed, sets STATUS.WINDOW_LATE, and has undefined results.
 Each macroblock takes its frame position, ``lambda`` and the control bits at
 its first beat and keeps them until its last result beat.
 
+A macroblock that receives fewer than 32 beats in its 64 cycles is processed
+with undefined results. The shortfall sets no flag, and a beat that comes
+after the 64 cycles is handled as the first beat of the next macroblock.
+
+The reference and current streams are independent, and beats of both may
+arrive in the same cycle. The window of a macroblock counts as complete at
+its first beat only when the last beat of the strip that completes it was
+sampled at an earlier clk edge than that first beat.
+
 6. Throughput and latency
 =========================
 
@@ -160,7 +172,8 @@ The first result beat of every macroblock leaves exactly LATENCY = 1,200
 cycles after its first current beat. If the first current beat is sampled at
 clock edge E, result beat 0 is on ``res_valid``/``res_data`` in the cycle
 that ends at edge E + 1,200, and beats 1 to 5 follow in the next five
-cycles. ``res_valid`` is low in every other cycle.
+cycles. ``res_valid`` is low in every other cycle. The result stream has no
+ready signal, so the receiver must take every beat.
 
 7. Result beats
 ===============
@@ -210,8 +223,7 @@ Bits    Field      Meaning
 6:0     dx         Partition's vector, horizontal, whole samples
 ======= ========== =====================================================
 
-``res_data`` is 0 in every cycle in which ``res_valid`` is low, and falls
-to 0 as soon as ``rst_n`` is asserted.
+``res_data`` is 0 in every cycle in which ``res_valid`` is low.
 
 The mode is 16x16 when cost16 is at most cost_split. The costs and the rules
 that choose the vectors are given in the specification, section 4.
@@ -223,21 +235,43 @@ that choose the vectors are given in the specification, section 4.
 -------
 
 The registers are 32 bits wide at word addresses. Every transfer takes one
-wait state: the slave samples the access phase, and ``apb_pready`` is high in
-the following cycle, together with ``apb_prdata`` and ``apb_pslverr``. An
-address outside the map answers with PSLVERR, reads 0, and changes nothing.
-The following table gives the map.
+wait state, except one in progress when the APB logic leaves reset
+(section 9). The slave samples the first cycle of the access phase, reads or
+writes the register at the edge that ends it, and drives ``apb_pready`` high
+in the following cycle, together with ``apb_prdata`` and ``apb_pslverr``.
+Both are 0 in every other cycle, and ``apb_prdata`` is also 0 in the ready
+cycle of a write. A transfer therefore sees the writes of all transfers
+before it, also when they follow back to back.
+
+An address outside the map, including one whose bits 1:0 are not 0, answers
+with PSLVERR, reads 0, and changes nothing. A write to ID or STATUS, or a
+write to COMMAND with bit 0 clear, answers without PSLVERR and changes
+nothing. The following table gives the map.
 
 ======= ============= ====== ============ ==========================================
-Offset  Name          Access Reset        Fields
+Offset  Name          Access Reset        Function
 ======= ============= ====== ============ ==========================================
 0x000   ID            RO     0x5638_4D45  Identification
-0x004   CONTROL       RW     0x0000_0000  bit 8 EDGE_CLAMP, other bits read 0
-0x008   COMMAND       WO     -            bit 0 START, reads 0
-0x00C   FRAME_SIZE    RW     0x0000_2D50  7:0 width_mb, 15:8 height_mb
-0x010   LAMBDA        RW     0x0000_0010  7:0 lambda, quarter SAD units per bit
-0x014   STATUS        RO     0x0000_0000  see 8.2
+0x004   CONTROL       RW     0x0000_0000  Control bits
+0x008   COMMAND       WO     0x0000_0000  Commands, reads 0
+0x00C   FRAME_SIZE    RW     0x0000_2D50  Frame geometry
+0x010   LAMBDA        RW     0x0000_0010  Rate weight
+0x014   STATUS        RO     0x0000_0000  Frame and stream status (section 8.2)
 ======= ============= ====== ============ ==========================================
+
+The following table gives the fields of all registers but STATUS. Bits that
+are not listed read 0, and writes to them are ignored.
+
+=========== ====== ============ ====== =========== ==========================================
+Register    Bits   Field        Access Reset       Meaning
+=========== ====== ============ ====== =========== ==========================================
+ID          31:0   ID           RO     0x5638_4D45 Identification
+CONTROL     8      EDGE_CLAMP   RW     0           Window rows clamped at the frame edge
+COMMAND     0      START        WO     0           Write 1 to start a frame (section 8.3)
+FRAME_SIZE  7:0    width_mb     RW     0x50        Frame width in macroblocks, 1 to 128
+FRAME_SIZE  15:8   height_mb    RW     0x2D        Frame height in macroblocks, 1 to 255
+LAMBDA      7:0    lambda       RW     0x10        Rate weight, quarter SAD units per bit
+=========== ====== ============ ====== =========== ==========================================
 
 The reset value of FRAME_SIZE is 80 by 45 macroblocks (1280x720). A
 width_mb of 0 or above 128, or a height_mb of 0, is refused at START with
@@ -258,36 +292,61 @@ both revisions give the same results.
 ----------
 
 The following table gives the STATUS fields. The flags are sticky and clear
-when a frame starts or the core is reset.
+when a frame starts or the core is reset. The reset values are those read
+once both resets have ended.
 
-===== ============ ============================================================
-Bit   Name         Meaning
-===== ============ ============================================================
-0     BUSY         A frame is running, or a START is on its way to the core
-1     REF_DROPPED  A reference beat was dropped
-2     CUR_DROPPED  A current beat was dropped
-3     WINDOW_LATE  A macroblock started before its window was complete
-4     CORE_RESET   The core is in reset
-===== ============ ============================================================
+===== ============ ====== ===== ======================================================
+Bit   Name         Access Reset Meaning
+===== ============ ====== ===== ======================================================
+0     BUSY         RO     0     A frame is running, or a START is on its way to the
+                                core
+1     REF_DROPPED  RO     0     A reference beat was dropped
+2     CUR_DROPPED  RO     0     A current beat was dropped
+3     WINDOW_LATE  RO     0     A macroblock started before its window was complete
+4     CORE_RESET   RO     0     The core is in reset
+===== ============ ====== ===== ======================================================
 
-BUSY is set by an accepted START and stays set until the last result beat of
-the frame has left. It is read through a synchronizer, so it falls up to three
-pclk cycles after that beat.
+The core sets and clears BUSY and the three flags on ``clk``, and STATUS reads
+them through two-flop synchronizers. A read whose access phase begins at least
+three pclk cycles after the clk edge that changed a bit returns the new value,
+and an earlier read can return either value. A dropped beat or a late
+macroblock sets its flag at the clk edge after the one that sampled the beat.
+CORE_RESET is set as soon as ``rst_n`` falls and clears as section 9 gives.
+
+BUSY is set by an accepted START, and every later transfer reads it set until
+the core ends the frame or ``rst_n`` is asserted. The core ends the frame at
+the clk edge that ends the cycle of its last result beat, and BUSY then
+clears as given above.
+
+The core clears the flags in the clk edge at which it begins a frame, and the
+clear takes precedence over a flag set in that edge. Beats dropped before the
+core begins the frame (section 8.3), or in the cycle in which it does, leave
+no flag once it has begun. A read can still return the flags of the previous
+frame until its access phase begins 8 pclk cycles after the end of the
+START's ``apb_pready`` cycle.
 
 8.3 Commands and configuration
 ------------------------------
 
 A write of 1 to COMMAND.START starts a frame. START is refused with PSLVERR,
 and has no effect, while BUSY is set, while CORE_RESET is set, or when
-FRAME_SIZE is illegal. The core begins the frame at most 12 clk cycles after
-the accepted transfer's ``apb_pready`` cycle, so the first reference beat of
-a frame may come 16 clk cycles after that cycle.
+FRAME_SIZE is illegal. BUSY and CORE_RESET are judged exactly as a STATUS
+read in the place of the START would return them, so the answer always
+agrees with such a read. The core begins the frame at most 12 clk cycles
+after the accepted transfer's ``apb_pready`` cycle, so the first reference
+beat of a frame may come 16 clk cycles after that cycle.
 
-The frame geometry is taken at START. ``lambda`` and EDGE_CLAMP are
-configuration, taken by each macroblock at its first current beat. A
-configuration write reaches the core within 12 pclk cycles. A macroblock that
-starts within that time takes either the old or the new value of each
-register, never a mix of bits.
+The frame geometry is taken at START. A FRAME_SIZE write during a frame
+changes only the register, and takes effect at the next START.
+
+``lambda`` and EDGE_CLAMP are configuration, taken by each macroblock at its
+first current beat. A write to LAMBDA or CONTROL reaches the core within 12
+pclk cycles after the end of its ``apb_pready`` cycle, and every macroblock
+whose first current beat is sampled later takes the new value. When a
+register is written again before its earlier value has reached the core, the
+earlier value may never reach it. A macroblock that starts within that time
+takes either the old or the new value of each register, never a mix of bits.
+Section 9 gives the exceptions around a reset.
 
 9. Clocks and resets
 ====================
@@ -302,21 +361,51 @@ cycles). The following table gives what each reset does.
 =================== ===================================================================
 Reset               Effect
 =================== ===================================================================
-rst_n alone         The core stops. A frame in progress is abandoned and no further
-                    result beat leaves. Stream beats are dropped until a new frame
-                    starts. The APB registers keep their values. BUSY clears, and START
-                    is refused while the core is in reset and for up to four pclk
-                    cycles after rst_n rises. On leaving reset the core takes the held
-                    configuration again, and no START is created.
+rst_n alone         The core stops. A frame in progress, or one whose START has not
+                    yet reached the core, is abandoned and no further result beat
+                    leaves. Stream beats are dropped until a new frame starts. The APB
+                    registers keep their values. BUSY and the flags clear, and START
+                    is refused while CORE_RESET is set. On leaving reset the core takes
+                    the held configuration again, and no START is created.
 presetn alone       The APB registers return to their reset values, and a transfer in
                     progress is abandoned. The core keeps its configuration and any frame
-                    in progress continues to its end. No START and no configuration
-                    change reaches the core.
-both                Every register returns to its reset value.
+                    in progress continues to its end. STATUS keeps BUSY and the flags.
+                    No START and no configuration change reaches the core after
+                    presetn falls.
+both                Every register returns to its reset value, and the core takes the
+                    reset values of LAMBDA and CONTROL.
 =================== ===================================================================
 
-An APB transfer is not answered while the APB logic is in reset, which lasts
-until the second pclk edge after ``presetn`` rises. A transfer whose access
-phase is still held then is answered normally. A START issued in the first
-pclk cycle after ``rst_n`` rises is refused with PSLVERR. One issued five
-pclk cycles or more after it is accepted.
+The APB logic leaves reset at the second pclk edge after ``presetn`` rises,
+or at the third where ``presetn`` rises within the recovery time of an edge.
+No transfer is answered before then. A transfer whose setup phase was sampled
+at or before that edge, and whose access phase is still held, has
+``apb_pready`` high in the cycle that ends at the third edge after it, so it
+can take up to three wait states.
+
+A START whose setup phase is sampled at the first or second pclk edge after
+``rst_n`` rises is refused with PSLVERR, and one whose setup phase begins five
+pclk cycles or more after it is accepted. A STATUS read in either place
+returns CORE_RESET set or clear in the same way.
+
+Stream beats sampled at the first two clk edges after ``rst_n`` rises are
+dropped without a flag. Beats from the fourth edge on are taken as sections 4
+and 5 give, and a beat at the third edge is handled either way.
+
+A LAMBDA or CONTROL write made while the core is in reset reaches it within 12
+pclk cycles after ``rst_n`` rises, or after the end of its own ``apb_pready``
+cycle if that is later.
+
+A START whose ``apb_pready`` cycle ends less than 12 clk cycles before
+``presetn`` falls, and a LAMBDA or CONTROL write whose ``apb_pready`` cycle
+ends less than 12 pclk cycles before, may or may not reach the core.
+``presetn`` must not fall in that window. The core drops the START or the
+change at the first clk edge after ``presetn`` falls, and where that fall
+comes within the setup time of the edge at which the core takes the START or
+the change, part of the core can take it and part not. After
+``presetn`` alone the core keeps the configuration that it had, while LAMBDA
+and CONTROL read their reset values. It takes the registers again only when
+a write makes LAMBDA or CONTROL differ from its reset value, and it then takes
+both. A write of the reset value does not reach the core. A later ``rst_n``
+also ends the difference, because the core then takes the held configuration,
+which by then equals the registers.

@@ -40,7 +40,7 @@ model:
 # Flow: synthesis to detailed placement
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-flow check-floorplan equiv-synth pictures
+.PHONY: synth floorplan place ci-flow check-floorplan equiv-synth pictures route-usage
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
@@ -202,6 +202,19 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=$* BUILD_DIR=$(BUILD) openroad -no_splash -exit flow/picture.tcl \
 	  > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 
+# Global route usage by layer in the spine, the bank channels and the bands,
+# and the interpolator's cells by region
+route-usage: $(BUILD)/global_route/usage.txt
+
+$(BUILD)/global_route/usage.txt: $(BUILD)/global_route/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb \
+                                 scripts/route_usage.py scripts/density_map.py
+	python3 scripts/route_usage.py --guide $(BUILD)/global_route/$(DESIGN).guide --def $(BUILD)/global_route/$(DESIGN).def \
+	  --placement $(BUILD)/place/$(DESIGN).def --congestion $(BUILD)/global_route/congestion.rpt \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+	  > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
 # ------------------------------------------------------------------------------
 # Flow: clock tree to GDS
 # ------------------------------------------------------------------------------
@@ -273,7 +286,7 @@ signoff:
 base-signoff: final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck xcheck-netlist || status=1; \
+	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck xcheck-netlist route-usage || status=1; \
 	exit $$status
 
 signoff-timing: final

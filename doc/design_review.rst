@@ -51,11 +51,14 @@ R8   Hold into the SRAM inputs is largest at the      medium   Macro clock pins 
                                                                                                                       worst memory input hold +0.126 ns
                                                                                                                       (slow), +0.068 ns (fast); sign-off
                                                                                                                       hold +0.048 ns (fast)
-R9   The spine is crowded while the south band holds  medium   Outline sized from synthesis, bank channels derived    run r03 (global route overflow from
-     only the sequencer                                        from the pin count and open at both ends; the          5% of the die to none); density map
-                                                               south-band placement of the interpolator is not        of the r08 placement in the
-                                                               fenced                                                 floorplan document (207 of 8,520
-                                                                                                                      free 20 um bins over 80% full)
+R9   The spine is crowded while the south band holds  medium   Outline sized from synthesis, bank channels derived   run r03 (global route overflow from
+     only the sequencer                                        from the pin count and open at both ends. The         5% of the die to none); run r10
+                                                               interpolator is left unfenced: the spine's hot gcells (route usage: spine 27 to 38% mean,
+                                                               lie mostly at the east bank channels' mouths, where   bank channels 43 and 51% on Metal3
+                                                               its nets carry under 6% of the wires, so a fence      and Metal5, south band 12 to 19%; 76
+                                                               would not relieve them (floorplan 4)                  of 82 gcells over the adjusted
+                                                                                                                     capacity in the channels, 2 in the
+                                                                                                                     spine)
 S1   With the edge bit set the fetch unit drops       high     Every strip always has 128 beats, border rows          run ``edges`` (strips counted by
      border rows, and the engine, which counts 128             included, with arbitrary data when the bit is set      beats), specification of the
      beats a strip, misplaces every later strip                (interface 4.1)                                        revision's clamp

@@ -50,7 +50,9 @@ pins facing the north band, which holds the decimators, the predictors, the
 decision unit and the result formatter. The two current memories sit on the
 south edge in MX with their pins facing north, either side of the south pin
 window that holds the sequencer and the APB registers. The interpolator and
-the sub-sample SAD path sit in the south band next to the spine.
+the sub-sample SAD path are not fenced, and the placer spreads them over the
+spine and the south band. In the placement of run r10, 60% of the
+interpolator's cells lie in the spine and 39% in the south band.
 
 Every macro has a halo of 5 um in which no cell is placed.
 
@@ -84,7 +86,25 @@ south edge.
 ========================
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so
-only Metal5 crosses them and every vertical route uses a channel. The grid
+only Metal5 crosses them and every vertical route uses a channel.
+
+The following table gives the global route's usage (guide wires over the
+router's adjusted tracks, per 7.2 um gcell) by region in run r10, from
+``scripts/route_usage.py`` (``make route-usage``).
+
+=========== ========================== ====================== ===================
+Region      Mean usage, Metal2 to 5    95th percentile        Gcells over the
+                                                              adjusted capacity
+=========== ========================== ====================== ===================
+Spine       27, 27, 38, 29%            61, 55, 79, 64%        2
+Channels    15, 43, 9, 51%             35, 96, 29, 96%        76
+South band  12, 19, 14, 18%            35, 58, 46, 64%        0
+North band  14, 21, 17, 21%            40, 63, 58, 68%        0
+=========== ========================== ====================== ===================
+
+The bank channels carry the most, on Metal3 and Metal5. The spine's gcells
+at 90% or more lie mostly in a 60 um strip at the mouths of the east bank
+channels. Every edge over the adjusted capacity still has free tracks. The grid
 has Metal1 rails, Metal5 horizontal straps that also cross the macros'
 Metal4 supply pins, and TopMetal1 vertical straps that are the block's supply
 pins. TopMetal2 belongs to the chip and is not used. The static IR drop limit

@@ -20,7 +20,9 @@ file mkdir $reports
 # Route
 # ------------------------------------------------------------------------------
 
-# Without -allow_congestion the stage stops on any overflow.
+# Without -allow_congestion the stage stops on overflow of the real
+# capacity. Edges over the adjusted capacity that still have free tracks are
+# listed in congestion.rpt and routed on.
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

@@ -39,7 +39,7 @@ def read_sizes(paths):
     return sizes, blocks
 
 
-def read_def(path):
+def read_components(path):
     text = open(path).read()
     units = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
     die = [float(v) / units for v in re.search(r'DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)', text).groups()]
@@ -47,12 +47,57 @@ def read_def(path):
     if not section:
         fail(f'no COMPONENTS in {path}')
     cells = []
-    for match in re.finditer(r'- \S+ (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)', section.group(1)):
-        master, x, y, orient = match.groups()
-        cells.append((master, float(x) / units, float(y) / units, orient))
+    for match in re.finditer(r'- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)', section.group(1)):
+        name, master, x, y, orient = match.groups()
+        cells.append((name, master, float(x) / units, float(y) / units, orient))
     if not cells:
         fail(f'no placed components in {path}')
     return die, cells
+
+
+def read_def(path):
+    die, cells = read_components(path)
+    return die, [cell[1:] for cell in cells]
+
+
+def coverage(cells, sizes, blocks, die, size):
+    x0, y0, x1, y1 = die
+    columns = int((x1 - x0) / size) + 1
+    lines = int((y1 - y0) / size) + 1
+    covered = [[0.0] * columns for _ in range(lines)]
+    memory = [[False] * columns for _ in range(lines)]
+    missing = set()
+    for master, x, y, orient in cells:
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        if orient in ('E', 'W', 'FE', 'FW'):
+            width, height = height, width
+        if master in blocks:
+            for row in range(int((y - y0) / size), int((y + height - y0) / size) + 1):
+                for column in range(int((x - x0) / size), int((x + width - x0) / size) + 1):
+                    if 0 <= row < lines and 0 <= column < columns:
+                        memory[row][column] = True
+            continue
+        if re.search(r'(fill|tap|decap)', master):
+            continue
+        # Spread the cell's area over the bins it overlaps
+        bottom = y
+        while bottom < y + height:
+            row = int((bottom - y0) / size)
+            top = min(y + height, y0 + (row + 1) * size)
+            left = x
+            while left < x + width:
+                column = int((left - x0) / size)
+                right = min(x + width, x0 + (column + 1) * size)
+                if 0 <= row < lines and 0 <= column < columns:
+                    covered[row][column] += (right - left) * (top - bottom)
+                left = right
+            bottom = top
+    if missing:
+        fail(f'no LEF size for {len(missing)} masters, such as {sorted(missing)[:3]}')
+    return covered, memory
 
 
 def write_png(path, width, height, rows):
@@ -78,41 +123,8 @@ def main():
 
     sizes, blocks = read_sizes(args.lef)
     (x0, y0, x1, y1), cells = read_def(args.def_path)
-    columns = int((x1 - x0) / args.bin) + 1
-    lines = int((y1 - y0) / args.bin) + 1
-    covered = [[0.0] * columns for _ in range(lines)]
-    memory = [[False] * columns for _ in range(lines)]
-    missing = set()
-    for master, x, y, orient in cells:
-        if master not in sizes:
-            missing.add(master)
-            continue
-        width, height = sizes[master]
-        if orient in ('E', 'W', 'FE', 'FW'):
-            width, height = height, width
-        if master in blocks:
-            for row in range(int((y - y0) / args.bin), int((y + height - y0) / args.bin) + 1):
-                for column in range(int((x - x0) / args.bin), int((x + width - x0) / args.bin) + 1):
-                    if 0 <= row < lines and 0 <= column < columns:
-                        memory[row][column] = True
-            continue
-        if re.search(r'(fill|tap|decap)', master):
-            continue
-        # Spread the cell's area over the bins it overlaps
-        bottom = y
-        while bottom < y + height:
-            row = int((bottom - y0) / args.bin)
-            top = min(y + height, y0 + (row + 1) * args.bin)
-            left = x
-            while left < x + width:
-                column = int((left - x0) / args.bin)
-                right = min(x + width, x0 + (column + 1) * args.bin)
-                if 0 <= row < lines and 0 <= column < columns:
-                    covered[row][column] += (right - left) * (top - bottom)
-                left = right
-            bottom = top
-    if missing:
-        fail(f'no LEF size for {len(missing)} masters, such as {sorted(missing)[:3]}')
+    covered, memory = coverage(cells, sizes, blocks, (x0, y0, x1, y1), args.bin)
+    lines, columns = len(covered), len(covered[0])
 
     area = args.bin * args.bin
     rows = []

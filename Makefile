@@ -21,8 +21,11 @@ endif
 SDC_FILES  := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/settings.tcl flow/common.tcl
 
-# Corners of the hand-off timing views
-VIEW_CORNERS := slow typ fast
+# Corners of the hand-off timing views, and the modes and corners of the
+# clock report
+VIEW_CORNERS  := slow typ fast
+CLOCK_MODES   := func shift
+CLOCK_CORNERS := slow fast
 
 # ------------------------------------------------------------------------------
 # Reference model
@@ -136,9 +139,10 @@ $(ECO_BUILD)/views/$(DESIGN)_%.lib: $(ECO_FINAL).odb flow/views.tcl $(wildcard c
 
 $(ECO_BUILD)/views/$(DESIGN).lef: $(ECO_BUILD)/views/$(DESIGN)_slow.lib
 
-eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(DESIGN)_$(corner).lib) $(ECO_BUILD)/views/$(DESIGN).lef
+eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(DESIGN)_$(corner).lib) $(ECO_BUILD)/views/$(DESIGN).lef \
+           $(foreach mode,$(CLOCK_MODES),$(ECO_BUILD)/views/$(DESIGN)_$(mode).sdc)
 
-eco-layout: $(ECO_FINAL).gds eco-views
+eco-layout: $(ECO_FINAL).gds eco-views eco-clock-report
 
 # Equivalence of the revision's routed netlist with the patched RTL
 eco-equiv: $(ECO_FINAL).odb
@@ -155,6 +159,49 @@ eco-signoff: eco-layout
 	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-equiv eco-scan-sim check-pins check-pins-fault || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+.PHONY: clock-report eco-clock-report clock-report-fault
+
+# $(1): report folder
+clock_reports = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(1)/clocks_$(mode)_$(corner).rpt))
+
+# Insertion delay and skew of each mode and corner on the final layout, one
+# session each. The slow sessions also write each mode's resolved
+# constraints, which the views take.
+$(BUILD)/clocks/clocks_%.rpt: $(BUILD)/final/$(DESIGN).odb flow/clock_report.tcl $(FLOW_FILES) $(SDC_FILES)
+	$(call clock_report,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)),$(BUILD)/final,$(BUILD)/clocks)
+
+clock-report: $(call clock_reports,$(BUILD)/clocks)
+	python3 scripts/clock_table.py $(BUILD)/clocks --out $(BUILD)/clocks/clock_table.txt
+
+$(ECO_BUILD)/clocks/clocks_%.rpt: $(ECO_FINAL).odb flow/clock_report.tcl $(FLOW_FILES) $(SDC_FILES)
+	$(call clock_report,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)),$(ECO_BUILD)/final,$(ECO_BUILD)/clocks)
+
+eco-clock-report: $(call clock_reports,$(ECO_BUILD)/clocks)
+	python3 scripts/clock_table.py $(ECO_BUILD)/clocks --out $(ECO_BUILD)/clocks/clock_table.txt
+
+# A copy of the base reports whose shift mode at the fast corner has lost
+# its pclk section must stop the table.
+clock-report-fault: $(call clock_reports,$(BUILD)/clocks)
+	rm -rf $(BUILD)/clocks_fault && mkdir -p $(BUILD)/clocks_fault
+	cp $^ $(BUILD)/clocks_fault
+	sed -i '/^clock pclk/,$$d' $(BUILD)/clocks_fault/clocks_shift_fast.rpt
+	! python3 scripts/clock_table.py $(BUILD)/clocks_fault --out $(BUILD)/clocks_fault/clock_table.txt \
+	  2> $(BUILD)/clocks_fault/table.log
+	grep -x 'clock_table: .*/clocks_shift_fast.rpt: no section for clock pclk' $(BUILD)/clocks_fault/table.log
+
+# Hand-off constraints of each mode, from the report's slow session
+$(BUILD)/views/$(DESIGN)_%.sdc: $(BUILD)/clocks/clocks_%_slow.rpt
+	mkdir -p $(dir $@)
+	cp $(BUILD)/clocks/$(DESIGN)_$*.sdc $@
+
+$(ECO_BUILD)/views/$(DESIGN)_%.sdc: $(ECO_BUILD)/clocks/clocks_%_slow.rpt
+	mkdir -p $(dir $@)
+	cp $(ECO_BUILD)/clocks/$(DESIGN)_$*.sdc $@
 
 # ------------------------------------------------------------------------------
 # Pin order
@@ -268,9 +315,10 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(wi
 
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow.lib
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/views/$(DESIGN).lef
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/views/$(DESIGN).lef \
+       $(foreach mode,$(CLOCK_MODES),$(BUILD)/views/$(DESIGN)_$(mode).sdc)
 
-final: gds $(BUILD)/final/$(DESIGN).png views
+final: gds $(BUILD)/final/$(DESIGN).png views clock-report
 
 # Sign-off reads the final DEF, GDS and the synthesized netlist.
 # SIGNOFF_FLAGS adds options to the whole run, such as --record.

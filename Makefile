@@ -415,6 +415,29 @@ equiv-netlist:
 	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_OUT))
 
 # ------------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------------
+
+.PHONY: mutant-proofs mutant-proofs-fault
+
+# Miters of the surviving mutants against their modules. The target fails
+# while any survivor is failed or undecided, so it stays out of make signoff
+# and CI; the testbench notes give each outcome.
+mutant-proofs:
+	mkdir -p $(BUILD)/proofs
+	tb/proofs/run.sh --build $(BUILD)/proofs > $(BUILD)/proofs/proofs.log; \
+	status=$$?; cat $(BUILD)/proofs/proofs.log; exit $$status
+
+# A fault per module that changes an output must fail in every setup.
+mutant-proofs-fault:
+	mkdir -p $(BUILD)/proofs
+	! tb/proofs/run.sh --fault --build $(BUILD)/proofs > $(BUILD)/proofs/fault.log
+	cat $(BUILD)/proofs/fault.log
+	grep -x 'survivor 93: failed (FAIL, .*, search_done differs at step [0-9]*)' $(BUILD)/proofs/fault.log
+	grep -c -x 'survivor \(94\|102\|106\): failed (FAIL, .*, pred_valid differs at step [0-9]*)' \
+	  $(BUILD)/proofs/fault.log | grep -x 3
+
+# ------------------------------------------------------------------------------
 # Verification and CI
 # ------------------------------------------------------------------------------
 

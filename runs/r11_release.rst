@@ -74,7 +74,36 @@ and fast corners, netlist, SPEF, the SDC of modes ``func`` and ``shift``,
 and the clock table. They were checked by a listing of each path, not
 opened in a chip-level tool.
 
-5. Unchecked
+5. Deliverables
+===============
+
+The requirements' list of deliverables was read against the repository at
+the release commit. The following table gives where each item stands.
+
+=============================== ==================================================
+Deliverable                     Where
+=============================== ==================================================
+RTL and testbench               ``rtl/`` (one module per file), ``tb/`` with its
+                                notes, ``model/`` and ``tests/cases``
+Constraints by mode             ``constraints/`` (``func``, ``shift``, common)
+Synthesis                       ``tools/synth.tcl``
+Scan                            ``flow/scan_swap.tcl``, ``flow/scan_chains.tcl``
+Floorplan and power grid        ``flow/floorplan.tcl``, ``flow/grid.tcl``
+Placement                       ``flow/global_place.tcl``, ``flow/detail_place.tcl``
+Clock tree                      ``flow/cts.tcl``, ``flow/clock_report.tcl``
+Routing                         ``flow/global_route.tcl``, ``flow/detail_route.tcl``
+ECO                             ``flow/eco.tcl``, ``flow/revision_eco.tcl``,
+                                ``eco/`` and the hooks in ``tools/hooks``
+Sign-off configuration          ``signoff/``
+Documents                       specification (floorplan and clocking in
+                                section 7), floorplan, interface, integration
+                                notes, design review in ``doc/``
+Runs                            ``runs/`` (table and records)
+Hand-off views                  ``make final`` and ``make eco-layout`` (section 4)
+README                          picture, targets against results, status
+=============================== ==================================================
+
+6. Unchecked
 ============
 
 The lock check is not applicable in a clone outside the project's home,

@@ -27,6 +27,10 @@ VIEW_CORNERS  := slow typ fast
 CLOCK_MODES   := func shift
 CLOCK_CORNERS := slow fast
 
+# Parasitics of the slow and fast views and clock figures of the final layout
+# in folder $(1)
+corner_spefs  = $(1)/$(DESIGN)_slow.spef $(1)/$(DESIGN)_fast.spef
+
 # ------------------------------------------------------------------------------
 # Reference model
 # ------------------------------------------------------------------------------
@@ -134,7 +138,11 @@ $(ECO_FINAL).odb: $(ECO_BUILD)/layout/target.v flow/revision_eco.tcl $(FLOW_FILE
 $(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds.py
 	$(call gds_merge,$(ECO_FINAL))
 
-$(ECO_BUILD)/views/$(DESIGN)_%.lib: $(ECO_FINAL).odb flow/views.tcl $(wildcard constraints/*.sdc)
+$(ECO_FINAL)_%.spef: $(ECO_FINAL).odb scripts/corner_spef.py
+	python3 scripts/corner_spef.py $(ECO_FINAL).spef --corner $* --out $@
+
+$(ECO_BUILD)/views/$(DESIGN)_%.lib: $(ECO_FINAL).odb $(call corner_spefs,$(ECO_BUILD)/final) flow/views.tcl \
+                                    $(FLOW_FILES) $(wildcard constraints/*.sdc)
 	$(call layout_view,$*,$(ECO_BUILD)/final,$(ECO_BUILD)/views)
 
 $(ECO_BUILD)/views/$(DESIGN).lef: $(ECO_BUILD)/views/$(DESIGN)_slow.lib
@@ -157,7 +165,8 @@ eco-scan-sim: $(ECO_FINAL).odb
 eco-signoff: eco-layout
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-equiv eco-scan-sim check-pins check-pins-fault || status=1; \
+	$(MAKE) --no-print-directory eco-equiv eco-scan-sim check-pins check-pins-fault check-views check-views-fault \
+	  || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -172,20 +181,23 @@ clock_reports = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),
 # Insertion delay and skew of each mode and corner on the final layout, one
 # session each. The slow sessions also write each mode's resolved
 # constraints, which the views take.
-$(BUILD)/clocks/clocks_%.rpt: $(BUILD)/final/$(DESIGN).odb flow/clock_report.tcl $(FLOW_FILES) $(SDC_FILES)
+$(BUILD)/clocks/clocks_%.rpt: $(BUILD)/final/$(DESIGN).odb $(call corner_spefs,$(BUILD)/final) flow/clock_report.tcl \
+                              $(FLOW_FILES) $(SDC_FILES)
 	$(call clock_report,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)),$(BUILD)/final,$(BUILD)/clocks)
 
 clock-report: $(call clock_reports,$(BUILD)/clocks)
 	python3 scripts/clock_table.py $(BUILD)/clocks --out $(BUILD)/clocks/clock_table.txt
 
-$(ECO_BUILD)/clocks/clocks_%.rpt: $(ECO_FINAL).odb flow/clock_report.tcl $(FLOW_FILES) $(SDC_FILES)
+$(ECO_BUILD)/clocks/clocks_%.rpt: $(ECO_FINAL).odb $(call corner_spefs,$(ECO_BUILD)/final) flow/clock_report.tcl \
+                                  $(FLOW_FILES) $(SDC_FILES)
 	$(call clock_report,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)),$(ECO_BUILD)/final,$(ECO_BUILD)/clocks)
 
 eco-clock-report: $(call clock_reports,$(ECO_BUILD)/clocks)
 	python3 scripts/clock_table.py $(ECO_BUILD)/clocks --out $(ECO_BUILD)/clocks/clock_table.txt
 
 # A copy of the base reports whose shift mode at the fast corner has lost
-# its pclk section must stop the table.
+# its pclk section must stop the table, and so must a copy whose fast
+# corner names the typical extraction.
 clock-report-fault: $(call clock_reports,$(BUILD)/clocks)
 	rm -rf $(BUILD)/clocks_fault && mkdir -p $(BUILD)/clocks_fault
 	cp $^ $(BUILD)/clocks_fault
@@ -193,6 +205,13 @@ clock-report-fault: $(call clock_reports,$(BUILD)/clocks)
 	! python3 scripts/clock_table.py $(BUILD)/clocks_fault --out $(BUILD)/clocks_fault/clock_table.txt \
 	  2> $(BUILD)/clocks_fault/table.log
 	grep -x 'clock_table: .*/clocks_shift_fast.rpt: no section for clock pclk' $(BUILD)/clocks_fault/table.log
+	cp $^ $(BUILD)/clocks_fault
+	sed -i 's|^\(parasitics *.*/$(DESIGN)\)_fast\.spef$$|\1.spef|' $(BUILD)/clocks_fault/clocks_func_fast.rpt
+	grep -q '^parasitics *.*/$(DESIGN)\.spef$$' $(BUILD)/clocks_fault/clocks_func_fast.rpt
+	! python3 scripts/clock_table.py $(BUILD)/clocks_fault --out $(BUILD)/clocks_fault/clock_table.txt \
+	  2> $(BUILD)/clocks_fault/table_rc.log
+	grep -x 'clock_table: .*/clocks_func_fast.rpt: the fast corner is timed on .*/$(DESIGN)\.spef, not on \*_fast\.spef' \
+	  $(BUILD)/clocks_fault/table_rc.log
 
 # Hand-off constraints of each mode, from the report's slow session
 $(BUILD)/views/$(DESIGN)_%.sdc: $(BUILD)/clocks/clocks_%_slow.rpt
@@ -231,6 +250,31 @@ check-pins-fault:
 	  > $(BUILD)/pin_fault/check.log
 	grep -x 'pin_table: 1 difference between .*' $(BUILD)/pin_fault/check.log
 	grep -x '  res_valid: at .* um in the table, .* um in the abstract, moved 0.01 um' $(BUILD)/pin_fault/check.log
+
+.PHONY: check-views check-views-fault
+
+# Each revision's timing views, corner against corner: the fast view must be
+# faster than the typical one, and that faster than the slow one, on every
+# delay arc. Missing views fail, and no layout is built.
+check-views:
+	status=0; \
+	python3 scripts/check_views.py $(BUILD)/views || status=1; \
+	python3 scripts/check_views.py $(ECO_BUILD)/views || status=1; \
+	exit $$status
+
+# A fast view that carries the slow corner's delays under the fast corner's
+# name, voltage and temperature, as a view written with several corners
+# loaded can, must fail on its delays.
+check-views-fault:
+	rm -rf $(BUILD)/views_fault && mkdir -p $(BUILD)/views_fault
+	cp $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_typ.lib $(BUILD)/views_fault
+	sed -e 's/^library ($(DESIGN)_slow)/library ($(DESIGN)_fast)/' -e 's/^  nom_temperature : 125.0;/  nom_temperature : -40.0;/' \
+	  -e 's/^  nom_voltage : 1.08;/  nom_voltage : 1.32;/' $(BUILD)/views/$(DESIGN)_slow.lib > $(BUILD)/views_fault/$(DESIGN)_fast.lib
+	test $$(grep -c -x 'library ($(DESIGN)_fast) {\|  nom_temperature : -40.0;\|  nom_voltage : 1.32;' \
+	  $(BUILD)/views_fault/$(DESIGN)_fast.lib) = 3
+	! python3 scripts/check_views.py $(BUILD)/views_fault > $(BUILD)/views_fault/check.log 2>&1
+	grep -x 'check_views: [0-9]* of [0-9]* delay tables are not faster at the fast corner than .*' \
+	  $(BUILD)/views_fault/check.log
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -309,8 +353,14 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
+# Parasitics of the final layout at the slow and fast corners' interconnect,
+# for their views and clock figures
+$(BUILD)/final/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN).odb scripts/corner_spef.py
+	python3 scripts/corner_spef.py $(BUILD)/final/$(DESIGN).spef --corner $* --out $@
+
 # Hand-off views: a timing view for each corner and the abstract.
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(wildcard constraints/*.sdc)
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(call corner_spefs,$(BUILD)/final) flow/views.tcl \
+                                $(FLOW_FILES) $(wildcard constraints/*.sdc)
 	$(call layout_view,$*,$(BUILD)/final,$(BUILD)/views)
 
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow.lib
@@ -334,7 +384,8 @@ signoff:
 base-signoff: final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck xcheck-netlist route-usage || status=1; \
+	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck xcheck-netlist route-usage clock-report-fault \
+	  || status=1; \
 	exit $$status
 
 signoff-timing: final

@@ -3,7 +3,8 @@
 # ==============================================================================
 #
 # Each session loads one corner alone: with several corners loaded, the fast
-# corner's arrivals would take the slow corner's delays.
+# corner's arrivals would take the slow corner's delays. The slow corner reads
+# the parasitics of the greatest interconnect, the fast one the least.
 
 source flow/common.tcl
 
@@ -26,9 +27,8 @@ if {$parasitics ni {spef placement}} {
   error "PARASITICS must be spef or placement, not $parasitics"
 }
 file delete $out/clocks_${mode}_$corner.rpt
-set spef $layout_dir/$design.spef
-if {$parasitics eq "spef" && ![file exists $spef]} {
-  error "no extracted parasitics at $spef"
+if {$parasitics eq "spef"} {
+  set spef [corner_spef $layout_dir $corner]
 }
 
 # ------------------------------------------------------------------------------

@@ -49,6 +49,22 @@ proc run_hook {name} {
   uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
 }
 
+# Extracted parasitics of a final layout for one corner: the greatest
+# interconnect at the slow corner and the least at the fast one, written by
+# scripts/corner_spef.py, and the layout's own extraction at the typical one.
+# A missing file stops the session.
+proc corner_spef {layout_dir corner} {
+  switch -- $corner {
+    slow - fast { set spef $layout_dir/${::design}_$corner.spef }
+    typ         { set spef $layout_dir/$::design.spef }
+    default     { error "no parasitics for corner $corner" }
+  }
+  if {![file exists $spef]} {
+    error "no extracted parasitics at $spef"
+  }
+  return $spef
+}
+
 proc load_stage {stage {corners slow}} {
   if {$corners eq "both"} {
     read_corner_views

@@ -7,7 +7,9 @@
 # take the slow corner's clock-to-output delays and hide hold misses at the
 # chip level. The views are written from the functional constraints without
 # their driving cells, which name the slow library and would be counted into
-# every input arc.
+# every input arc. Each corner reads the parasitics of its own interconnect
+# corner: the greatest at the slow corner, the least at the fast one, and the
+# layout's own extraction at the typical one (corner_spef in common.tcl).
 #
 # CORNER: slow, typ or fast. The abstract is written with the slow corner.
 # LAYOUT_DIR: folder of the final layout, default build/final; VIEWS_DIR:
@@ -66,7 +68,9 @@ set_propagated_clock [all_clocks]
 # Views
 # ------------------------------------------------------------------------------
 
-read_spef $layout_dir/$design.spef
+set spef [corner_spef $layout_dir $corner]
+puts "parasitics $spef"
+read_spef $spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib

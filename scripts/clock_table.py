@@ -17,6 +17,9 @@ import sys
 MODES = ('func', 'shift')
 CORNERS = ('slow', 'fast')
 CLOCKS = ('clk', 'pclk')
+# Parasitics of each corner: the greatest interconnect at the slow corner,
+# the least at the fast one.
+RC_CORNER = {'slow': '_slow.spef', 'fast': '_fast.spef'}
 HEADER_KEYS = ('layout', 'mode', 'corner', 'parasitics', 'unannotated', 'arrival', 'memories')
 NUMBER = r'(-?\d+\.\d+)'
 REGISTERS = re.compile(rf'^  registers\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$')
@@ -89,6 +92,9 @@ def read_report(path, mode, corner):
         fail(f"{path}: holds mode {header['mode'].split()[0]} at corner {header['corner'].split()[0]}")
     if not header['parasitics'].endswith('.spef'):
         fail(f"{path}: timed without extracted parasitics ({header['parasitics']})")
+    wanted = RC_CORNER[corner]
+    if not header['parasitics'].endswith(wanted):
+        fail(f"{path}: the {corner} corner is timed on {header['parasitics']}, not on *{wanted}")
     for name in CLOCKS:
         if name not in clocks:
             fail(f'{path}: no section for clock {name}')

@@ -276,6 +276,54 @@ check-views-fault:
 	grep -x 'check_views: [0-9]* of [0-9]* delay tables are not faster at the fast corner than .*' \
 	  $(BUILD)/views_fault/check.log
 
+.PHONY: antenna-strict antenna-strict-fault
+
+# The kit's antenna deck counts a diode that only a higher metal joins as
+# protecting the lower layers too. A copy made at run time in the build
+# folder counts a diode on a layer only once that layer joins it, and judges
+# every gate against the limit without a diode. The four substitutions must
+# each take, or the kit's deck has changed and the copy is not made.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+$(BUILD)/antenna/strict.drc: $(KIT_DRC)/antenna.drc
+	mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^>') = 4
+	mv $@.tmp $@
+
+# $(1): GDS, $(2): top cell, $(3): report without its extension
+define antenna_deck
+	klayout -b -r $(BUILD)/antenna/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+	  -rd report=$(abspath $(3)).lyrdb > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
+$(BUILD)/antenna/base.lyrdb: $(BUILD)/final/$(DESIGN).gds $(BUILD)/antenna/strict.drc
+	rm -f $@
+	$(call antenna_deck,$<,$(DESIGN),$(basename $@))
+
+$(BUILD)/antenna/revision.lyrdb: $(ECO_FINAL).gds $(BUILD)/antenna/strict.drc
+	rm -f $@
+	$(call antenna_deck,$<,$(DESIGN),$(basename $@))
+
+# Both revisions' GDS under the stricter deck, about 26 minutes each on one
+# core; a marker fails.
+antenna-strict:
+	$(MAKE) --no-print-directory -j 2 $(BUILD)/antenna/base.lyrdb $(BUILD)/antenna/revision.lyrdb
+	status=0; \
+	python3 scripts/drc_markers.py $(BUILD)/antenna/base.lyrdb --top $(DESIGN) || status=1; \
+	python3 scripts/drc_markers.py $(BUILD)/antenna/revision.lyrdb --top $(DESIGN) || status=1; \
+	exit $$status
+
+# One inverter with a long Metal1 wire on its input must fail the deck.
+antenna-strict-fault: $(BUILD)/antenna/strict.drc
+	mkdir -p $(BUILD)/antenna/fault
+	$(PYTHON) scripts/antenna_fault.py $(PLATFORM)/gds/sg13g2_stdcell.gds $(BUILD)/antenna/fault/fault.gds
+	$(call antenna_deck,$(BUILD)/antenna/fault/fault.gds,antenna_fault,$(BUILD)/antenna/fault/fault)
+	! python3 scripts/drc_markers.py $(BUILD)/antenna/fault/fault.lyrdb --top antenna_fault \
+	  > $(BUILD)/antenna/fault/markers.txt
+	grep -x '  Ant.b_Metal1: [1-9][0-9]*' $(BUILD)/antenna/fault/markers.txt
+
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------

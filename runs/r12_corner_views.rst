@@ -85,7 +85,22 @@ Fast, least / mean / greatest   0.665 / 0.725 / 0.791   0.665 / 0.726 / 0.795
 ``make clock-report-fault`` passed: a report without its ``pclk`` section
 and a fast report that names the typical SPEF both stopped the table.
 
-5. Unchecked
+5. Stricter antenna deck
+========================
+
+The kit's antenna deck counts a diode that only a higher metal joins as
+protecting the gate on the lower layers too, and the sign-off command's
+antenna check does not see such gates. A stricter copy of the deck (the
+substitutions that ``make antenna-strict`` makes) was run by hand on the
+r11 GDS of both revisions, which equal this run's by their DEF, with
+KLayout on one core each: 0 markers in 31 rules for both, in 26 minutes 17 s
+and 26 minutes 7 s. The same deck on the fault of ``make
+antenna-strict-fault`` (one inverter with a 270 um2 Metal1 wire on its
+input) gave 14 markers, Ant.b on every layer from Metal1 to TopMetal2. The
+abstract carries antenna values on 175 inputs and 107 outputs; the 16 pins
+``apb_pwdata[31:16]`` have no load inside and none.
+
+6. Unchecked
 ============
 
 The views were not read by a chip-level tool. The setup and hold arcs at

@@ -82,7 +82,8 @@
       "+test=config_late +seed=6",
       "+test=config_late +seed=7 +case=splits",
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=interface_rules +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

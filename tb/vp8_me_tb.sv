@@ -129,6 +129,12 @@ module vp8_me_tb;
   int          checked_beats = 0;
   int          bad_beats     = 0;
   int          register_checks = 0;
+  string       plant         = "";
+
+  // Deliberately wrong expectation or input, to see a check fail
+  function automatic bit planted(input string name);
+    return plant == name;
+  endfunction
 
   function automatic void fail(input string message);
     failures++;
@@ -311,6 +317,9 @@ module vp8_me_tb;
 
   int apb_reset_edges = 0;
 
+  // Time of the pclk edge that sampled the setup phase of the last transfer
+  realtime apb_setup_edge = 0.0;
+
   always @(posedge pclk or negedge presetn)
     if (!presetn)
       apb_reset_edges <= 0;
@@ -329,6 +338,7 @@ module vp8_me_tb;
     apb_pwrite  = write;
     apb_paddr   = addr;
     apb_pwdata  = write ? wdata : random_word();
+    apb_setup_edge = $realtime + PCLK_PERIOD / 2.0;
 
     @(negedge pclk);
     apb_penable = 1'b1;
@@ -447,6 +457,17 @@ module vp8_me_tb;
   longint cur_not_before = 0;
   int     early_strip    = -1;
 
+  // Stream rule variations, -1 when unused
+  int     short_mb           = -1;
+  int     late_beat_mb       = -1;
+  int     late_beat_offset   = 64;
+  int     extra_ref_mb       = -1;
+  int     late_window_mb     = -1;
+  int     late_window_lag    = 0;
+  longint late_window_edge   = -1;
+  longint extra_ref_edge     = -1;
+  bit     reference_done     = 0;
+
   function automatic int strip_row(input int g);
     return g / (width_mb + 6);
   endfunction
@@ -517,6 +538,8 @@ module vp8_me_tb;
       ref_valid = 1'b1;
       ref_data  = ref_mem[g * STRIP_BEATS + beat];
       last = clk_edges + 1;
+      if (beat == 0 && late_window_mb >= 0 && g == window_strip(late_window_mb))
+        late_window_edge = last + STRIP_BEATS - 1 + late_window_lag;
     end
     if (record && !stream_abort)
       strip_last[g] = last;
@@ -528,7 +551,9 @@ module vp8_me_tb;
   endtask
 
   task automatic drive_reference(input int mb_limit);
-    int anchor;
+    int     anchor;
+    longint earliest;
+    reference_done = 0;
     for (int g = 0; g < (width_mb + 6) * height_mb && strip_target(g) < mb_limit && !stream_abort; g++) begin
       // One copy ahead of its slot, which must be dropped
       if (g == early_strip) begin
@@ -542,24 +567,45 @@ module vp8_me_tb;
       anchor = strip_anchor(g);
       while (!stream_abort && anchor >= 0 && mb_first[anchor] < 0)
         ref_step();
-      send_strip(g, strip_earliest(g), 1'b1);
+      earliest = strip_earliest(g);
+
+      // The completing strip of a late window ends after the previous macroblock's interval
+      if (late_window_mb > 0 && g == window_strip(late_window_mb)
+          && earliest < mb_first[late_window_mb - 1] + II - STRIP_BEATS + 5)
+        earliest = mb_first[late_window_mb - 1] + II - STRIP_BEATS + 5;
+      send_strip(g, earliest, 1'b1);
     end
     ref_step();
+    reference_done = 1;
   endtask
 
   task automatic drive_current(input int mb_limit);
     int     window;
     int     remaining;
     int     beat;
+    int     beats;
+    int     span;
+    int     late;
+    bit     extra_live;
     longint first;
     for (int m = 0; m < mb_limit && !stream_abort; m++) begin
       window = window_strip(m);
       cur_step();
-      while (!stream_abort
-             && !(strip_last[window] >= 0 && clk_edges + 1 >= strip_last[window] + STRIP_MARGIN
-                  && (m == 0 || clk_edges + 1 >= mb_first[m - 1] + II)
-                  && clk_edges + 1 >= cur_not_before))
-        cur_step();
+      if (m == late_window_mb) begin
+        while (!stream_abort && !(late_window_edge >= 0 && clk_edges + 1 >= late_window_edge))
+          cur_step();
+        if (!stream_abort && clk_edges + 1 != late_window_edge)
+          fail($sformatf("first beat of macroblock %0d missed edge %0d", m, late_window_edge));
+        for (int later = m; later < MB_DEPTH; later++)
+          mb_compare[later] = 0;
+      end
+      else begin
+        while (!stream_abort
+               && !(strip_last[window] >= 0 && clk_edges + 1 >= strip_last[window] + STRIP_MARGIN
+                    && (m == 0 || clk_edges + 1 >= mb_first[m - 1] + II)
+                    && clk_edges + 1 >= cur_not_before))
+          cur_step();
+      end
       if (stream_abort)
         break;
 
@@ -569,18 +615,51 @@ module vp8_me_tb;
       mb_first[m] = first;
       monitor_push(m, first);
 
-      // Remaining 31 beats at random places within the 64 cycles
-      remaining = MB_BEATS - 1;
-      beat = 1;
-      for (int offset = 1; offset < MB_SPAN && !stream_abort; offset++) begin
+      // Short macroblocks keep clear of the last cycle when a late beat follows
+      beats = MB_BEATS;
+      span  = MB_SPAN;
+      late  = -1;
+      if (m == short_mb)
+        beats = planted("short_mb") ? MB_BEATS + 1 : MB_BEATS - 1;
+      if (m == late_beat_mb) begin
+        beats = MB_BEATS - 1;
+        span  = MB_SPAN - 1;
+        late  = late_beat_offset;
+      end
+
+      // Remaining beats at random places within the 64 cycles
+      remaining  = beats - 1;
+      beat       = 1;
+      extra_live = 0;
+      for (int offset = 1; (offset < MB_SPAN || offset <= late) && !stream_abort; offset++) begin
         cur_step();
-        if (random_below(MB_SPAN - offset) < remaining) begin
+        if (extra_live) begin
+          ref_valid  = 1'b0;
+          extra_live = 0;
+        end
+        if (offset == late) begin
+          cur_valid = 1'b1;
+          cur_data  = {random_word(), random_word()};
+        end
+        else if (offset < span && random_below(span - offset) < remaining) begin
           cur_valid = 1'b1;
           cur_data  = cur_mem[m * MB_BEATS + beat];
           beat++;
           remaining--;
+
+          // A reference beat beside a current beat of a running macroblock
+          if (m == extra_ref_mb && extra_ref_edge < 0) begin
+            if (!reference_done)
+              fail("the extra reference beat would fall inside a strip");
+            ref_valid      = 1'b1;
+            ref_data       = {random_word(), random_word()};
+            extra_ref_edge = clk_edges + 1;
+            extra_live     = 1;
+          end
         end
       end
+      if (extra_live)
+        ref_valid = 1'b0;
     end
     cur_step();
   endtask
@@ -731,6 +810,20 @@ module vp8_me_tb;
         fail("apb_pready outside an access phase");
       else if (apb_pready === 1'b1 && apb_reset_edges < 2)
         fail("APB transfer answered while the APB logic is in reset");
+    end
+  end
+
+  // Read data and slave error outside the ready cycle, and read data in the ready cycle of a write
+  bit apb_idle_check = 0;
+
+  always @(negedge pclk) begin
+    if (apb_idle_check && apb_armed) begin
+      if (apb_pready !== 1'b1 && (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0))
+        fail($sformatf("apb_prdata %h, apb_pslverr %b outside the ready cycle", apb_prdata, apb_pslverr));
+      else if (apb_pready === 1'b1 && apb_pwrite === 1'b1 && apb_prdata !== 32'h0)
+        fail($sformatf("apb_prdata %h in the ready cycle of a write", apb_prdata));
+      else if (planted("idle_outputs") && apb_pready === 1'b1 && apb_prdata !== 32'h0)
+        fail($sformatf("planted: apb_prdata %h in a ready cycle", apb_prdata));
     end
   end
 
@@ -1262,6 +1355,651 @@ module vp8_me_tb;
   endtask
 
   // ==========================================================================
+  // Interface rule runs
+  // ==========================================================================
+
+  task automatic wait_clk_edge(input longint number);
+    do
+      @(posedge clk);
+    while (clk_edges + 1 < number);
+  endtask
+
+  task automatic sleep_until(input realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  // Outcome that the STATUS rules fix for a transfer against a change at time change:
+  // 1 the old value, 2 the new value, 0 either
+  function automatic int fixed_outcome(input realtime setup_edge, input realtime change);
+    if (setup_edge + PCLK_PERIOD < change)
+      return 1;
+    if (setup_edge >= change + 3.0 * PCLK_PERIOD)
+      return 2;
+    return 0;
+  endfunction
+
+  function automatic bit apb_outputs_idle();
+    return apb_prdata === 32'h0 && apb_pslverr === 1'b0 && apb_pready === 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // APB outputs in reset
+  // --------------------------------------------------------------------------
+
+  // Both resets from the power-on state, outputs checked as soon as they fall
+  task automatic power_on_reset_checked();
+    #(RESET_NS + 10.0);
+    core_reset_assert();
+    apb_reset_assert();
+    #(0.5);
+    if (!apb_outputs_idle())
+      fail($sformatf("apb_prdata %h, apb_pslverr %b, apb_pready %b just after presetn falls from power-on",
+                     apb_prdata, apb_pslverr, apb_pready));
+    if (res_valid !== 1'b0 || res_data !== 64'h0)
+      fail($sformatf("res_valid %b, res_data %h just after rst_n falls from power-on", res_valid, res_data));
+    #(RESET_NS);
+    random_delay();
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    repeat (6) @(posedge pclk);
+  endtask
+
+  // presetn falls in the ready cycle of a transfer, which is then held through the reset
+  task automatic reset_in_ready(input logic [11:0] addr, input string what);
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = addr;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      #(PCLK_PERIOD / 4.0);
+      if (apb_pready === 1'b1)
+        break;
+      @(negedge pclk);
+    end
+    if (apb_pready !== 1'b1)
+      fail({"no ready cycle for ", what});
+    else if (addr == ADDR_ID && apb_prdata !== ID_VALUE)
+      fail($sformatf("%s: apb_prdata %h in the ready cycle", what, apb_prdata));
+    else if (addr != ADDR_ID && apb_pslverr !== 1'b1)
+      fail($sformatf("%s: no apb_pslverr in the ready cycle", what));
+
+    #(1.0);
+    if (!planted("reset_outputs"))
+      apb_reset_assert();
+    #(0.5);
+    register_checks++;
+    if (!apb_outputs_idle())
+      fail($sformatf("%s: apb_prdata %h, apb_pslverr %b, apb_pready %b just after presetn falls",
+                     what, apb_prdata, apb_pslverr, apb_pready));
+    repeat (8) begin
+      @(negedge pclk);
+      #(PCLK_PERIOD / 4.0);
+      if (!apb_outputs_idle())
+        fail($sformatf("%s: apb_prdata %h, apb_pslverr %b, apb_pready %b in reset",
+                       what, apb_prdata, apb_pslverr, apb_pready));
+    end
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    presetn     = 1'b1;
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic apb_outputs_in_reset();
+    reset_in_ready(ADDR_ID, "read of ID");
+    reset_in_ready(12'h018, "read of an unmapped address");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Unaligned addresses and COMMAND writes without START
+  // --------------------------------------------------------------------------
+
+  task automatic unaligned_and_command();
+    logic [31:0] data;
+    logic [11:0] addr;
+    realtime     fall;
+
+    configure_frame();
+    for (int word = 0; word < 6; word++) begin
+      for (int low = 1; low < 4; low++) begin
+        addr = 12'(4 * word + low);
+        if (planted("unaligned"))
+          addr = 12'(4 * word);
+        apb_read(addr, data, 1'b1);
+        if (data !== 32'h0)
+          fail($sformatf("unaligned address %h reads %h", addr, data));
+      end
+    end
+    apb_write(ADDR_CONTROL + 12'h1, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_CONTROL + 12'h2, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_COMMAND + 12'h1, 32'h0000_0001, 1'b1);
+    apb_write(ADDR_COMMAND + 12'h2, 32'h0000_0001, 1'b1);
+    apb_write(ADDR_COMMAND + 12'h3, 32'h0000_0001, 1'b1);
+    apb_write(ADDR_FRAME_SIZE + 12'h1, 32'h0000_0101, 1'b1);
+    apb_write(ADDR_LAMBDA + 12'h3, 32'h0000_00FF, 1'b1);
+    repeat (4) @(posedge pclk);
+    check_configuration("after unaligned writes");
+    check_status(32'h0, STATUS_ALL, "after unaligned writes");
+
+    // Bit 0 clear: no error and no frame, with a legal and an illegal frame size
+    apb_write(ADDR_COMMAND, planted("command_zero") ? 32'h1 : 32'h0);
+    apb_write(ADDR_COMMAND, 32'hFFFF_FFFE);
+    repeat (4) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "after COMMAND writes with bit 0 clear");
+    apb_write(ADDR_FRAME_SIZE, 32'h0000_0100);
+    apb_write(ADDR_COMMAND, 32'hFFFF_FFFE);
+    apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+
+    // In a core reset, where START is refused
+    random_delay();
+    core_reset_assert();
+    fall = $realtime;
+    repeat (4) @(posedge pclk);
+    apb_write(ADDR_COMMAND, 32'h0);
+    apb_write(ADDR_COMMAND, 32'hFFFF_FFFE);
+    wait_after(fall, RESET_NS);
+    rst_n = 1'b1;
+    repeat (8) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "after COMMAND writes with bit 0 clear in a core reset");
+    check_configuration("after COMMAND writes with bit 0 clear");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Writes during a frame
+  // --------------------------------------------------------------------------
+
+  // FRAME_SIZE rewritten, COMMAND written without START, configuration values overtaken
+  task automatic writes_in_frame();
+    int          pclk_in_clk;
+    logic [31:0] bigger;
+    logic [31:0] first_lambda;
+    logic [31:0] second_lambda;
+    pclk_in_clk = int'(12.0 * PCLK_PERIOD / clk_period) + 6;
+    bigger = 32'((height_mb + 1) * 256 + width_mb);
+
+    configure_frame();
+    if (planted("frame_size"))
+      apb_write(ADDR_FRAME_SIZE, bigger);
+    command_start(1'b1, "of a frame with writes");
+    fork
+      run_stream(mb_count);
+      begin
+        while (mb_first[0] < 0)
+          @(negedge clk);
+        apb_write(ADDR_COMMAND, 32'h0);
+        apb_write(ADDR_COMMAND, 32'hFFFF_FFFE);
+        check_status(BUSY, STATUS_ALL, "after COMMAND writes with bit 0 clear in a frame");
+        apb_write(ADDR_FRAME_SIZE, bigger);
+        check_register(ADDR_FRAME_SIZE, bigger, 32'hFFFF, "FRAME_SIZE written in a frame");
+
+        // Two values overtaken back to back, the last one restored before the next macroblock
+        while (mb_first[2] < 0)
+          @(negedge clk);
+        repeat (100 + random_below(400)) @(negedge clk);
+        cur_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+        first_lambda  = 32'(lambda ^ 8'h3C);
+        second_lambda = 32'(lambda ^ 8'hA5);
+        if (planted("overtaken")) begin
+          apb_write(ADDR_LAMBDA, 32'(lambda));
+          apb_write(ADDR_LAMBDA, first_lambda);
+          apb_write(ADDR_LAMBDA, second_lambda);
+        end
+        else begin
+          apb_write(ADDR_LAMBDA, first_lambda);
+          apb_write(ADDR_LAMBDA, second_lambda);
+          apb_write(ADDR_LAMBDA, 32'(lambda));
+        end
+        apb_write(ADDR_CONTROL, 32'((edge_clamp ^ 1) * 256));
+        apb_write(ADDR_CONTROL, 32'(edge_clamp * 256));
+        cur_not_before = clk_edges + pclk_in_clk;
+
+        // An illegal size written in the frame, which only the next START sees
+        while (mb_first[5] < 0)
+          @(negedge clk);
+        apb_write(ADDR_FRAME_SIZE, 32'h0000_0100);
+        check_register(ADDR_FRAME_SIZE, 32'h0000_0100, 32'hFFFF, "FRAME_SIZE written in a frame");
+      end
+    join
+    wait_results();
+    check_frame_end(1'b1);
+    command_start(1'b0, "with width_mb 0 written during the last frame");
+    apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // STATUS and START against a change of BUSY or a flag
+  // --------------------------------------------------------------------------
+
+  int fixed_old = 0;
+  int fixed_new = 0;
+
+  // Checks one outcome, seen is 1 when the new value was seen
+  function automatic void judge(input int outcome, input bit seen, input string what, input realtime offset);
+    if (planted("status_bound") && outcome != 0)
+      seen = !seen;
+    if (outcome == 1) begin
+      fixed_old++;
+      if (seen)
+        fail($sformatf("%s: new value seen by a transfer whose access ended %0.1f ns before the change",
+                       what, -offset - PCLK_PERIOD));
+    end
+    if (outcome == 2) begin
+      fixed_new++;
+      if (!seen)
+        fail($sformatf("%s: old value seen by an access phase %0.1f ns after the change", what, offset));
+    end
+  endfunction
+
+  task automatic read_busy_at_end(input realtime change);
+    logic [31:0] data;
+    apb_read(ADDR_STATUS, data);
+    if ((data & ~BUSY & STATUS_ALL) !== 32'h0)
+      fail($sformatf("STATUS %h at the end of a frame", data));
+    judge(fixed_outcome(apb_setup_edge, change), data[0] === 1'b0, "STATUS.BUSY at the frame end",
+          apb_setup_edge - change);
+  endtask
+
+  task automatic start_at_end(input realtime change, output bit accepted);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_transfer(1'b1, ADDR_COMMAND, 32'h1, rdata, slverr);
+    register_checks++;
+    accepted = slverr === 1'b0;
+    judge(fixed_outcome(apb_setup_edge, change), accepted, "START at the frame end", apb_setup_edge - change);
+    if (accepted) begin
+      starts_accepted++;
+      frame_live = 1;
+    end
+  endtask
+
+  // One-macroblock frames, each ended against a STATUS read and a START placed around its last edge
+  task automatic busy_edge_sweep();
+    int      saved_width;
+    int      saved_height;
+    longint  last_edge;
+    realtime change;
+    bit      accepted;
+    saved_width  = width_mb;
+    saved_height = height_mb;
+    width_mb  = 1;
+    height_mb = 1;
+    apb_write(ADDR_FRAME_SIZE, 32'h0000_0101);
+    fixed_old = 0;
+    fixed_new = 0;
+
+    for (int i = 0; i < 12; i++) begin
+      command_start(1'b1, "of a one-macroblock frame");
+      mb_compare[0] = 0;
+      run_stream(1);
+      last_edge = mb_first[0] + LATENCY + RESULT_BEATS - 1;
+      wait_clk_edge(last_edge - 40);
+      change = $realtime + 40.0 * clk_period;
+      sleep_until(change - 90.0 + 15.0 * i + random_below(15));
+      if (i % 2 == 0) begin
+        read_busy_at_end(change);
+        start_at_end(change, accepted);
+      end
+      else begin
+        start_at_end(change, accepted);
+        if (!accepted)
+          read_busy_at_end(change);
+      end
+
+      // An accepted START sets BUSY for every later transfer
+      if (accepted)
+        check_status(BUSY, BUSY, "after a START accepted at the frame end");
+      wait_results();
+      core_reset_pulse();
+      stream_abort = 0;
+      repeat (8) @(posedge pclk);
+      check_status(32'h0, STATUS_ALL, "after a frame end sweep step");
+    end
+    $display("frame end sweep: %0d transfers had to see BUSY set, %0d had to see it clear", fixed_old, fixed_new);
+    if (fixed_old == 0 || fixed_new == 0)
+      fail("the frame end sweep placed no transfer on one side of the change");
+
+    width_mb  = saved_width;
+    height_mb = saved_height;
+    apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+  endtask
+
+  // A dropped beat without a frame, against a STATUS read placed around the edge that sets its flag
+  task automatic flag_edge_sweep();
+    logic [31:0] data;
+    logic [31:0] flag;
+    realtime     base;
+    realtime     change;
+    longint      sampled;
+    fixed_old = 0;
+    fixed_new = 0;
+
+    for (int i = 0; i < 16; i++) begin
+      core_reset_pulse();
+      stream_abort = 0;
+      repeat (8) @(posedge pclk);
+      check_status(32'h0, STATUS_ALL, "before a dropped beat");
+      flag = i % 2 == 0 ? REF_DROPPED : CUR_DROPPED;
+
+      @(negedge pclk);
+      base = $realtime;
+      fork
+        begin
+          #(random_below(2000) / 10.0);
+          @(negedge clk);
+          if (flag == REF_DROPPED)
+            ref_valid = 1'b1;
+          else
+            cur_valid = 1'b1;
+          sampled = clk_edges + 1;
+          @(negedge clk);
+          ref_valid = 1'b0;
+          cur_valid = 1'b0;
+          wait_clk_edge(sampled + 1);
+          change = $realtime;
+        end
+        begin
+          repeat (6) @(negedge pclk);
+          apb_read(ADDR_STATUS, data);
+        end
+      join
+      if ((data & ~flag & STATUS_ALL) !== 32'h0)
+        fail($sformatf("STATUS %h around a dropped beat", data));
+      judge(fixed_outcome(apb_setup_edge, change), (data & flag) !== 32'h0,
+            flag == REF_DROPPED ? "STATUS.REF_DROPPED" : "STATUS.CUR_DROPPED", apb_setup_edge - change);
+      repeat (4) @(posedge pclk);
+      check_status(flag, STATUS_ALL, "after a dropped beat");
+    end
+    $display("flag sweep: %0d reads had to see the flag clear, %0d had to see it set", fixed_old, fixed_new);
+    if (fixed_old == 0 || fixed_new == 0)
+      fail("the flag sweep placed no read on one side of the change");
+  endtask
+
+  // Beats of both streams in every cycle from before a START until after the core has begun the frame
+  task automatic start_clear();
+    bit     beats_on;
+    longint stop_edge;
+    beats_on = 1;
+    stop_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    fork
+      begin
+        while (clk_edges + 1 < stop_edge) begin
+          @(negedge clk);
+          ref_valid = 1'b1;
+          cur_valid = 1'b1;
+          ref_data  = {random_word(), random_word()};
+          cur_data  = {random_word(), random_word()};
+        end
+        @(negedge clk);
+        ref_valid = 1'b0;
+        cur_valid = 1'b0;
+      end
+      begin
+        repeat (6) @(posedge pclk);
+        check_status(REF_DROPPED | CUR_DROPPED, STATUS_ALL, "while beats come before a START");
+        command_start(1'b1, "while beats of both streams arrive");
+
+        // The core begins within 12 clk cycles of the ready cycle, so beats stop after 16
+        stop_edge = clk_edges + 16;
+        repeat (8) @(posedge pclk);
+        if (planted("start_clear"))
+          check_status(BUSY | REF_DROPPED | CUR_DROPPED, STATUS_ALL & ~WINDOW_LATE,
+                       "after a START among dropped beats");
+        else
+          check_status(BUSY, STATUS_ALL & ~WINDOW_LATE, "after a START among dropped beats");
+      end
+    join
+
+    // Beats after the start began a macroblock, whose results are not expected
+    core_reset_pulse();
+    stream_abort = 0;
+    repeat (8) @(posedge pclk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // A read of ID whose setup phase is sampled at pclk edge setup_edge after presetn rises,
+  // 0 for an edge in reset and -1 for an access phase that presetn cuts
+  task automatic held_transfer(input int setup_edge);
+    int setup_step;
+    int ready_edge;
+    int expected_edge;
+    expected_edge = setup_edge + 2 > 5 ? setup_edge + 2 : 5;
+    if (planted("held_transfer"))
+      expected_edge--;
+    setup_step = setup_edge < 0 ? -11 : setup_edge - 1;
+    ready_edge = -100;
+
+    // Steps are falling pclk edges, presetn rises at step 0
+    for (int step = -15; step <= 10 && ready_edge == -100; step++) begin
+      @(negedge pclk);
+      if (step == 0)
+        presetn = 1'b1;
+      if (step == setup_step) begin
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+        apb_paddr   = ADDR_ID;
+      end
+      if (step == setup_step + 1)
+        apb_penable = 1'b1;
+      if (step == -10)
+        apb_reset_assert();
+      #(PCLK_PERIOD / 4.0);
+      if (apb_pready === 1'b1)
+        ready_edge = step + 1;
+    end
+    register_checks++;
+    if (ready_edge != expected_edge)
+      fail($sformatf("transfer with its setup phase at pclk edge %0d after presetn rises: ready in the cycle ending at edge %0d, %0d expected",
+                     setup_edge, ready_edge, expected_edge));
+    else if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0)
+      fail($sformatf("transfer held over presetn reads %h with apb_pslverr %b", apb_prdata, apb_pslverr));
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    repeat (2) @(posedge pclk);
+  endtask
+
+  task automatic held_transfers();
+    for (int setup_edge = -1; setup_edge <= 4; setup_edge++)
+      held_transfer(setup_edge);
+    check_reset_values("after presetn with held transfers");
+  endtask
+
+  // STATUS read or START with its setup phase sampled at a given pclk edge after rst_n rises
+  task automatic core_reset_transfer(input bit start, input bit in_reset, input string what);
+    logic [31:0] data;
+    logic        slverr;
+    bit          seen_reset;
+    if (planted("core_reset_bound"))
+      in_reset = !in_reset;
+    if (start) begin
+      apb_transfer(1'b1, ADDR_COMMAND, 32'h1, data, slverr);
+      seen_reset = slverr === 1'b1;
+    end
+    else begin
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, slverr);
+      seen_reset = data[4] === 1'b1;
+    end
+    register_checks++;
+    if (seen_reset != in_reset)
+      fail($sformatf("%s %s: %s", start ? "START" : "STATUS read", what,
+                     start ? (seen_reset ? "refused" : "accepted") : $sformatf("STATUS %h", data)));
+    if (start && !seen_reset)
+      starts_accepted++;
+  endtask
+
+  // CORE_RESET seen at once when rst_n falls, and at the first edges after it rises
+  task automatic core_reset_bounds();
+    realtime fall;
+    int      setup_edge;
+    bit      start;
+    for (int i = 0; i < 8; i++) begin
+      start      = i % 2 == 1;
+      setup_edge = (i / 2) % 2 + 1;
+
+      @(posedge pclk);
+      #(1.0 + random_below(80) / 10.0);
+      core_reset_assert();
+      fall = $realtime;
+      core_reset_transfer(start, 1'b1, "right after rst_n falls");
+      wait_after(fall, RESET_NS);
+
+      // rst_n rises inside the cycle before edge 1, away from both clock edges
+      @(posedge pclk);
+      fork
+        begin
+          #(2.0 + random_below(160) / 10.0);
+          rst_n = 1'b1;
+        end
+      join_none
+      repeat (setup_edge - 1) @(posedge pclk);
+      core_reset_transfer(start, 1'b1, $sformatf("with its setup phase at pclk edge %0d after rst_n rises", setup_edge));
+
+      // Setup phases that begin 5 pclk cycles or more after the rise
+      repeat (7 - setup_edge) @(posedge pclk);
+      core_reset_transfer(1'b0, 1'b0, "6 pclk cycles after rst_n rises");
+      core_reset_transfer(1'b1, 1'b0, "7 pclk cycles after rst_n rises");
+    end
+    core_reset_pulse();
+    stream_abort = 0;
+    repeat (8) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "after the core reset sweep");
+  endtask
+
+  // Stream beats at the second and at the fourth clk edge after rst_n rises, with no frame
+  task automatic beats_after_core_release();
+    longint rise_edges;
+    logic [31:0] flags;
+    for (int beat_edge = 2; beat_edge <= 4; beat_edge += 2) begin
+      core_reset_pulse();
+      stream_abort = 0;
+      rise_edges = clk_edges;
+      @(negedge clk);
+      while (clk_edges + 1 < rise_edges + beat_edge)
+        @(negedge clk);
+      ref_valid = 1'b1;
+      cur_valid = 1'b1;
+      @(negedge clk);
+      ref_valid = 1'b0;
+      cur_valid = 1'b0;
+      repeat (8) @(posedge pclk);
+      flags = (beat_edge == 4) != planted("beat_edges") ? REF_DROPPED | CUR_DROPPED : 32'h0;
+      check_status(flags, STATUS_ALL, $sformatf("after beats at clk edge %0d after rst_n rises", beat_edge));
+    end
+  endtask
+
+  // LAMBDA and CONTROL written while the core is in reset, then a whole frame
+  task automatic config_in_core_reset();
+    realtime fall;
+    realtime released;
+    configure_frame();
+    apb_write(ADDR_LAMBDA, 32'(lambda ^ 8'hC3));
+    apb_write(ADDR_CONTROL, 32'((edge_clamp ^ 1) * 256));
+    repeat (14) @(posedge pclk);
+
+    random_delay();
+    core_reset_assert();
+    fall = $realtime;
+    repeat (2) @(posedge pclk);
+    if (!planted("config_in_reset")) begin
+      apb_write(ADDR_LAMBDA, 32'(lambda));
+      apb_write(ADDR_CONTROL, 32'(edge_clamp * 256));
+    end
+    wait_after(fall, RESET_NS);
+    rst_n = 1'b1;
+    released = $realtime;
+    wait_after(released, 5.0 * PCLK_PERIOD);
+    command_start(1'b1, "after a configuration written in a core reset");
+    fork
+      run_stream(mb_count);
+      status_while_running(mb_count - 1);
+    join
+    wait_results();
+    check_frame_end(1'b1);
+  endtask
+
+  task automatic run_apb_rules();
+    if (lambda == int'(LAMBDA_RESET) || mb_count != width_mb * height_mb || mb_count < 6) begin
+      fail("apb_rules needs a whole frame of 6 macroblocks or more at a lambda other than the reset value");
+      return;
+    end
+    apb_idle_check = 1;
+    power_on_reset_checked();
+    apb_outputs_in_reset();
+    unaligned_and_command();
+    writes_in_frame();
+    busy_edge_sweep();
+    flag_edge_sweep();
+    start_clear();
+    held_transfers();
+    core_reset_bounds();
+    beats_after_core_release();
+    config_in_core_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stream rules
+  // --------------------------------------------------------------------------
+
+  // Macroblocks from compare_limit on are timed but not compared
+  task automatic stream_frame(input logic [31:0] flags, input string what, input int compare_limit);
+    command_start(1'b1, what);
+    for (int m = compare_limit; m < MB_DEPTH; m++)
+      mb_compare[m] = 0;
+    run_stream(mb_count);
+    wait_results();
+    check_frame_end(1'b1, flags);
+  endtask
+
+  task automatic run_stream_rules(input bit from_power_on);
+    int last;
+    last = mb_count - 1;
+    if (ref_gaps || mb_count != width_mb * height_mb || mb_count < 2) begin
+      fail("stream_rules needs a whole frame of 2 macroblocks or more without gaps in strips");
+      return;
+    end
+    if (from_power_on)
+      power_on_reset();
+    configure_frame();
+
+    // A reference beat after the last strip beside a current beat of the last macroblock
+    extra_ref_mb = planted("extra_beat") ? -1 : last;
+    extra_ref_edge = -1;
+    stream_frame(REF_DROPPED, "of a frame with a beat of both streams in one cycle", mb_count);
+    if (extra_ref_edge < 0 && !planted("extra_beat"))
+      fail("no reference beat was driven beside a current beat");
+    extra_ref_mb = -1;
+
+    // The last macroblock with 31 beats
+    short_mb = last;
+    stream_frame(32'h0, "of a frame whose last macroblock is short", last);
+    short_mb = -1;
+
+    // The first macroblock with 31 beats and one beat right after its 64 cycles
+    late_beat_mb = 0;
+    late_beat_offset = planted("late_beat") ? MB_SPAN - 1 : MB_SPAN;
+    stream_frame(CUR_DROPPED, "of a frame with a beat after the 64 cycles", 0);
+    late_beat_mb = -1;
+
+    // The last macroblock starts at the edge of its window's last reference beat
+    late_window_mb   = last;
+    late_window_lag  = planted("window_late") ? STRIP_MARGIN : 0;
+    late_window_edge = -1;
+    stream_frame(WINDOW_LATE, "of a frame with a late window", last);
+    if (!planted("window_late") && strip_last[window_strip(last)] != mb_first[last])
+      fail($sformatf("the last reference beat of the window came at edge %0d, the first current beat at %0d",
+                     strip_last[window_strip(last)], mb_first[last]));
+    late_window_mb = -1;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1273,6 +2011,9 @@ module vp8_me_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("idle_zero=%d", idle_zero));
+    void'($value$plusargs("plant=%s", plant));
+    if (plant != "")
+      $display("plant %s: a failing run is expected", plant);
     random_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h6A09_E667;
     if (random_state == 0)
       random_state = 32'h1;
@@ -1281,7 +2022,8 @@ module vp8_me_tb;
       "smoke", "workload", "edges", "splits", "subpel",
       "neighbours":                                     case_name = test_name;
       "early_strip", "config_late":                     case_name = "subpel";
-      "resets":                                         case_name = "splits_l64";
+      "resets", "apb_rules", "interface_rules":         case_name = "splits_l64";
+      "stream_rules":                                   case_name = "smoke";
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -1299,8 +2041,10 @@ module vp8_me_tb;
     start_clocks();
 
     watchdog_ns = 200_000.0 + 3.0 * clk_period * (mb_count * II + height_mb * 2_000 + 4_000);
-    if (test_name == "resets")
+    if (test_name == "resets" || test_name == "apb_rules" || test_name == "interface_rules")
       watchdog_ns = watchdog_ns + 40.0 * clk_period * 4_000;
+    if (test_name == "stream_rules" || test_name == "interface_rules")
+      watchdog_ns = watchdog_ns + 4.0 * 3.0 * clk_period * (mb_count * II + 4_000);
     fork
       begin
         #(watchdog_ns);
@@ -1312,8 +2056,14 @@ module vp8_me_tb;
     case (test_name)
       "early_strip": run_early_strip();
       "config_late": run_config_late();
-      "resets":      run_resets();
-      default:       run_case();
+      "resets":       run_resets();
+      "apb_rules":    run_apb_rules();
+      "stream_rules": run_stream_rules(1'b1);
+      "interface_rules": begin
+        run_apb_rules();
+        run_stream_rules(1'b0);
+      end
+      default:        run_case();
     endcase
     finish_run();
   end

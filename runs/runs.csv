@@ -14,3 +14,5 @@ r09_eco_signoff,"make eco-signoff from a clean checkout of 79000f9, THREADS=8",l
 r10_closure_layout,"make final eco-layout THREADS=8 at 8963225 and ab52d3f, same final DEF",final layout of both revisions (no sign-off),1.204 (flow),0.0,0.068 (flow),0 (82 gcells over adjusted capacity),,"2475288 um2 cells and macros, memory clocks as r08"
 r11_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkout of b156853, base and revision in one run",GDS and whole sign-off of vp8_me and vp8_me_eco (SIGNOFF PASS both),1.079 / 0.903,0.0,0.048,0,0 (main rules; extra rules last in r08 and r09),"1360300 / 1362300 um2 cells, release 1.0"
 r12_corner_views,"make final eco-layout THREADS=8 at 228ceb6, same final DEF as r11",final layout and views of both revisions on corner parasitics (no sign-off),1.011 / 0.846 (view sessions),0.0,0.044 (view sessions),,,"views checked fast < typical < slow, 436 tables each"
+r13_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkout of 9c45ae6, base and revision in one run",GDS and whole sign-off of vp8_me and vp8_me_eco (SIGNOFF PASS both),1.079 / 0.903,0.0,0.048,0,0 (main rules; extra rules last in r08 and r09),"1360300 / 1362300 um2 cells, release 1.1"
+r14_interface_runs,"signoff --only design,bench,coverage,mutants,gatesim at 4d6c641 on the r12 build",function checks of vp8_me with 12 bench runs (all pass),,,,,,"coverage 99.8 / 99.5 %, mutants 30 of 30 and 16 of 20"

@@ -70,12 +70,12 @@ S3   A second START decided 60 ns after the first     medium   A start-pending b
      still sees BUSY low and reaches a busy core               accepted START and cleared when BUSY returns or the    back at random clock phase)
                                                                core is reset, and BUSY as read covers it
                                                                (interface 8.2, 8.3)
-S4   presetn falls within the setup time of the clk   medium   None in release 1.0, whose RTL is frozen. The         no run; simulation cannot show a
-     edge at which the core takes a START or a                 interface forbids presetn in the 12-cycle window      setup-window event, so it is listed
-     configuration change, and part of the core takes          after such a transfer (interface 9). A later revision open
-     it, since the APB-alive flag clears at once and           should assert the flag through its synchronizer
-     gates the one-cycle terms
-S5   After presetn alone, a write of the reset value  low      None in release 1.0. The interface states the         run resets (step 10: the core keeps
-     of LAMBDA or CONTROL does not reach the core,             behaviour (interface 9), and a core reset or a write  lambda through presetn); the write
-     which keeps its earlier configuration                     of another value brings the core back in step         of the reset value: no run
+S4   presetn falls within the setup time of the clk   medium   None in releases 1.0 and 1.1, whose RTL is frozen.    no run; simulation cannot show a
+     edge at which the core takes a START or a                 The interface forbids presetn in the 12-cycle         setup-window event, so it is listed
+     configuration change, and part of the core takes          window after such a transfer (interface 9). A later   open
+     it, since the APB-alive flag clears at once and           revision should assert the flag through its
+     gates the one-cycle terms                                 synchronizer
+S5   After presetn alone, a write of the reset value  low      None in releases 1.0 and 1.1. The interface states    run resets (step 10: the core keeps
+     of LAMBDA or CONTROL does not reach the core,             the behaviour (interface 9), and a core reset or a    lambda through presetn); the write
+     which keeps its earlier configuration                     write of another value brings the core back in step   of the reset value: no run
 ==== ================================================ ======== ===================================================== ====================================

@@ -103,7 +103,8 @@ ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
               test=config_late,case=eco_edges,seed=10 test=smoke test=workload \
               test=edges,seed=2 test=splits,seed=3 test=subpel,seed=4 \
               test=neighbours,seed=11 test=early_strip,seed=5 test=config_late,seed=6 \
-              test=config_late,seed=7,case=splits test=resets,seed=8 test=resets,seed=9
+              test=config_late,seed=7,case=splits test=resets,seed=8 test=resets,seed=9 \
+              test=interface_rules,seed=12
 
 .PHONY: eco-rtl eco-bench eco-synth eco-views eco-layout eco-equiv eco-scan-sim eco-signoff
 

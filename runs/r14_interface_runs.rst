@@ -37,8 +37,9 @@ Each new check failed under its ``+plant`` switch; ``unaligned``,
 with the planted message.
 
 The revision's bench list is full, so ``interface_rules`` is not in its
-sign-off. The three runs were simulated on the revision's patched RTL
-(``make eco-bench`` with those runs) and each gave BENCH PASS.
+sign-off. The three runs were simulated on the revision's patched RTL and
+each gave BENCH PASS, and ``interface_rules`` then joined the runs of
+``make eco-bench``, which CI runs (15 runs, all BENCH PASS, 41 s).
 
 3. Unchecked
 ============

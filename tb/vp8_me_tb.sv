@@ -2053,19 +2053,70 @@ module vp8_me_tb;
       end
     join_none
 
-    case (test_name)
-      "early_strip": run_early_strip();
-      "config_late": run_config_late();
-      "resets":       run_resets();
-      "apb_rules":    run_apb_rules();
-      "stream_rules": run_stream_rules(1'b1);
-      "interface_rules": begin
-        run_apb_rules();
-        run_stream_rules(1'b0);
-      end
-      default:        run_case();
-    endcase
+    run_started = 1'b1;
+    wait (run_finished);
     finish_run();
+  end
+
+  // Runs
+  // Each long run is a process of its own. Verilator builds a process as one
+  // C++ function, and with every run inlined into the main process the bench
+  // took a quarter of an hour to compile.
+  bit run_started     = 1'b0;
+  bit run_finished    = 1'b0;
+  bit apb_rules_ended = 1'b0;
+
+  initial begin : case_process
+    wait (run_started);
+    if (!(test_name inside {"early_strip", "config_late", "resets", "apb_rules", "stream_rules",
+                            "interface_rules"})) begin
+      run_case();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : early_strip_process
+    wait (run_started);
+    if (test_name == "early_strip") begin
+      run_early_strip();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : config_late_process
+    wait (run_started);
+    if (test_name == "config_late") begin
+      run_config_late();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : resets_process
+    wait (run_started);
+    if (test_name == "resets") begin
+      run_resets();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : apb_rules_process
+    wait (run_started);
+    if (test_name == "apb_rules" || test_name == "interface_rules") begin
+      run_apb_rules();
+      apb_rules_ended = 1'b1;
+      if (test_name == "apb_rules")
+        run_finished = 1'b1;
+    end
+  end
+
+  initial begin : stream_rules_process
+    wait (run_started);
+    if (test_name == "stream_rules" || test_name == "interface_rules") begin
+      if (test_name == "interface_rules")
+        wait (apb_rules_ended);
+      run_stream_rules(test_name == "stream_rules");
+      run_finished = 1'b1;
+    end
   end
 
 endmodule

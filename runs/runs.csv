@@ -16,3 +16,4 @@ r11_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkou
 r12_corner_views,"make final eco-layout THREADS=8 at 228ceb6, same final DEF as r11",final layout and views of both revisions on corner parasitics (no sign-off),1.011 / 0.846 (view sessions),0.0,0.044 (view sessions),,,"views checked fast < typical < slow, 436 tables each"
 r13_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkout of 9c45ae6, base and revision in one run",GDS and whole sign-off of vp8_me and vp8_me_eco (SIGNOFF PASS both),1.079 / 0.903,0.0,0.048,0,0 (main rules; extra rules last in r08 and r09),"1360300 / 1362300 um2 cells, release 1.1"
 r14_interface_runs,"signoff --only design,bench,coverage,mutants,gatesim at 4d6c641 on the r12 build",function checks of vp8_me with 12 bench runs (all pass),,,,,,"coverage 99.8 / 99.5 %, mutants 30 of 30 and 16 of 20"
+r15_bench_build,"signoff --only design,bench,coverage,mutants,gatesim at 2fac0f3 on the r12 build",function checks of vp8_me after the bench build fix (all pass),,,,,,"bench check 94 s (980 s in r14), coverage 99.8 / 99.5 %"

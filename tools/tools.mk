@@ -35,11 +35,13 @@ define layout_stage
 	  -log $(BUILD)/$(1)/$(1).log flow/$(2).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
-# Functional ECO of a revision on the routed base layout. $(1): the revision's
-# build folder
+# Functional ECO of a revision on a routed layout. $(1): the revision's build
+# folder, $(2): folder of the routed layout that it starts from, $(3): that
+# layout's scan chain listing
 define revision_stage
 	mkdir -p $(1)/final
-	BUILD_DIR=$(BUILD) REVISION_DIR=$(1) LAYOUT_HOOKS=tools/hooks $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+	BUILD_DIR=$(BUILD) REVISION_DIR=$(1) START_DIR=$(2) START_CHAINS=$(3) LAYOUT_HOOKS=tools/hooks \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
 	  -log $(1)/final/revision_eco.log flow/revision_eco.tcl > /dev/null 2>&1 || { tail -20 $(1)/final/revision_eco.log; exit 1; }
 endef
 

@@ -311,7 +311,7 @@ them through two-flop synchronizers. A read whose access phase begins at least
 three pclk cycles after the clk edge that changed a bit returns the new value,
 and an earlier read can return either value. A dropped beat or a late
 macroblock sets its flag at the clk edge after the one that sampled the beat.
-CORE_RESET is set as soon as ``rst_n`` falls and clears as section 9 gives.
+CORE_RESET is set and clears as section 9 gives.
 
 BUSY is set by an accepted START, and every later transfer reads it set until
 the core ends the frame or ``rst_n`` is asserted. The core ends the frame at
@@ -370,8 +370,9 @@ rst_n alone         The core stops. A frame in progress, or one whose START has 
 presetn alone       The APB registers return to their reset values, and a transfer in
                     progress is abandoned. The core keeps its configuration and any frame
                     in progress continues to its end. STATUS keeps BUSY and the flags.
-                    No START and no configuration change reaches the core after
-                    presetn falls.
+                    A START or configuration change on its way reaches the core whole
+                    or not at all, as the table below gives. The first write to
+                    LAMBDA or CONTROL after the reset sends both registers to the core.
 both                Every register returns to its reset value, and the core takes the
                     reset values of LAMBDA and CONTROL.
 =================== ===================================================================
@@ -396,16 +397,47 @@ A LAMBDA or CONTROL write made while the core is in reset reaches it within 12
 pclk cycles after ``rst_n`` rises, or after the end of its own ``apb_pready``
 cycle if that is later.
 
-A START whose ``apb_pready`` cycle ends less than 12 clk cycles before
-``presetn`` falls, and a LAMBDA or CONTROL write whose ``apb_pready`` cycle
-ends less than 12 pclk cycles before, may or may not reach the core.
-``presetn`` must not fall in that window. The core drops the START or the
-change at the first clk edge after ``presetn`` falls, and where that fall
-comes within the setup time of the edge at which the core takes the START or
-the change, part of the core can take it and part not. After
-``presetn`` alone the core keeps the configuration that it had, while LAMBDA
-and CONTROL read their reset values. It takes the registers again only when
-a write makes LAMBDA or CONTROL differ from its reset value, and it then takes
-both. A write of the reset value does not reach the core. A later ``rst_n``
-also ends the difference, because the core then takes the held configuration,
-which by then equals the registers.
+``rst_n`` reaches the APB logic only through a two-flop synchronizer and one
+more flop, all without reset. CORE_RESET is set at the third pclk edge after
+``rst_n`` falls, or at the fourth where the fall comes within the setup time
+of the first. A START or STATUS read answered before then sees CORE_RESET
+clear, and such a START is accepted and then abandoned, as a START that has
+not reached the core. ``presetn`` does not change CORE_RESET.
+
+``presetn`` reaches the core only through a two-flop synchronizer of
+``clk``, which sets the core's flag of the APB reset at the second clk edge
+after the fall, or at the third where the fall comes within the setup time
+of the first. The core takes no START and no configuration once the flag is
+set, and it takes every START and every change whole or not at all: a frame
+never starts with part of its geometry, and the core never takes part of a
+change. The following table gives the outcome of a ``presetn`` fall, alone
+or with ``rst_n``, at each point of a START and of a LAMBDA or CONTROL write.
+A START's point is counted from the pclk edge at which its ``apb_pready``
+cycle begins, and a write's from the edge at which its ``apb_pready`` cycle
+ends.
+
+======================================== ===================================================
+``presetn`` falls                        Outcome
+======================================== ===================================================
+Before the edge                          The START or write is abandoned with the transfer,
+                                         and reaches the core neither whole nor in part.
+Less than one clk cycle after the edge   It does not reach the core.
+From one to five clk cycles after the    START: the frame starts whole with the new
+edge (START), from one clk cycle to 12   geometry and configuration, or does not start.
+pclk cycles after it (write)             Write: the core takes the values of both registers
+                                         that the write left, or keeps the values it had.
+Five clk cycles or more after the edge   START: the frame starts, and runs to its end
+(START), 12 pclk cycles or more after    unless ``rst_n`` falls too.
+it (write)                               Write: the core has taken the values.
+======================================== ===================================================
+
+Where ``rst_n`` falls with ``presetn``, a frame does not start, or stops, as
+``rst_n`` alone gives, and the core takes the reset values of LAMBDA and
+CONTROL. After ``presetn`` alone a frame that has started runs to its end,
+STATUS keeps BUSY and the flags, and the core keeps the configuration that
+it had, while LAMBDA and CONTROL read their reset values. The first write to
+LAMBDA or CONTROL after ``presetn`` rises, of any value, the reset value
+included, sends both registers to the core as section 8.3 gives, and the
+core and the registers then agree again. A later ``rst_n`` also ends the
+difference, because the core then takes the held configuration, which
+``presetn`` has returned to the reset values.

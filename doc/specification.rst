@@ -574,11 +574,61 @@ toggles from the other domain pass two more flops, so that the flag is set
 before a toggle changed by that reset arrives. While the flag is set, the
 receiver ignores the toggle and lets its last-seen copy follow it.
 
+No register is reset by the other domain's reset. The in-reset flag
+synchronizers have no reset at all, so each flag changes only at an edge of
+its own clock and follows the other reset through both resets. The pclk
+domain's flag takes one more flop, so that CORE_RESET covers the first pclk
+cycle after ``rst_n`` rises.
+
+The held configuration (``config_toggle``, ``config_lambda`` and, in the edge
+clamp revision, ``config_edge_clamp``) is reset by the APB reset delayed by
+three pclk flops without reset. The core's flag of the APB reset is set by the
+third clk edge after ``presetn`` falls, and the delayed reset asserts at the
+third pclk edge at the earliest, 40 ns after the fall, so the held copy never
+changes while the core may take it. The core takes it when a toggle arrives,
+and on leaving its own reset only while the flag is clear. A write to LAMBDA
+or CONTROL leaves a transfer pending, whatever its value, and the held copy is
+loaded from the registers when the previous transfer has been acknowledged.
+
 In scan shift (mode ``shift``) both clocks run at 25 MHz with ``scan_en``
 and ``scan_mode`` high. Clock gates have a test enable tied to
-``scan_mode``, and ``scan_mode`` bypasses the reset synchronizers.
+``scan_mode``, and ``scan_mode`` bypasses the reset synchronizers and the
+delay of the held configuration's reset.
 
-7.2 Floorplan
+7.2 Reset crossing registers
+----------------------------
+
+Release 1.2 changed the registers and gates of the following table, all in
+``u_sequencer``. It adds four registers to each revision, and the base loses
+``config_edge_clamp``. The chains are those of the final layouts
+(``chains.txt`` of the layout ECO stage, run r16), the same in both
+revisions, and each new register sits on an existing ungated pclk leaf.
+
+=============================== ====== ======================== ===== ===============================================
+Register or gate                Clock  Reset                    Chain Change in release 1.2
+=============================== ====== ======================== ===== ===============================================
+u_receiver.u_apb_alive_sync     clk    none                     3     Data input is the APB reset level, which was
+(first, second)                                                       the reset of both flops
+u_registers.u_core_alive_sync   pclk   none                     7     Data input is the core reset level, which was
+(first, second), core_alive                                           the reset of all three flops
+u_registers.hold_reset[2:0]     pclk   none                     7     New: the delayed APB reset of the held copy
+hold_rst_n multiplexer          -      -                        -     New: ``scan_mode`` selects the APB reset, else
+                                                                      hold_reset[2]
+u_registers.config_toggle,      pclk   hold_rst_n               7     Reset by hold_rst_n, which was the APB reset
+config_lambda[7:0]
+u_registers.config_pending      pclk   hold_rst_n               7     New: a LAMBDA or CONTROL write since the last
+                                                                      transfer
+u_registers.config_edge_clamp   pclk   hold_rst_n               7     Reset by hold_rst_n. Unread in the base, where
+                                                                      synthesis removes it; the base compared it with
+                                                                      CONTROL in release 1.1
+u_receiver lambda load enable   clk    -                        -     The load on leaving core reset is gated by the
+                                                                      APB flag
+=============================== ====== ======================== ===== ===============================================
+
+The five flops whose reset was removed keep the instance names of release 1.1
+(with the ``$_DFF_PP0_`` suffix), so that the layout ECO keeps them in place.
+
+7.3 Floorplan
 -------------
 
 The outline, macro placement, channels and pin order are derived in the

@@ -124,6 +124,13 @@ def case_smoke():
             "covers": "static scene"}
 
 
+def case_smoke_l64():
+    spec = case_smoke()
+    spec["lambda"] = 64
+    spec["covers"] = "the stimulus of smoke at another lambda"
+    return spec
+
+
 def case_subpel():
     vectors = [(2, 0), (0, 2), (2, 2), (-1, 3), (5, -3), (-6, 7), (13, -10), (-9, -14)]
     return {"width": 4, "height": 2, "lambda": 16, "count": 8, "seed": 23,
@@ -190,6 +197,13 @@ def case_splits_l64():
             "covers": "high lambda: ZERO and NEAREST choices"}
 
 
+def case_splits_l16():
+    spec = case_splits_l64()
+    spec["lambda"] = 16
+    spec["covers"] = "the stimulus of splits_l64 at the reset value of LAMBDA"
+    return spec
+
+
 def case_workload():
     width, height, count = 80, 2, 84
     motion = []
@@ -243,10 +257,12 @@ def case_eco_off():
 
 CASES = {
     "smoke": case_smoke,
+    "smoke_l64": case_smoke_l64,
     "subpel": case_subpel,
     "edges": case_edges,
     "splits": case_splits,
     "splits_l64": case_splits_l64,
+    "splits_l16": case_splits_l16,
     "workload": case_workload,
     "neighbours": case_neighbours,
     "eco_edges": case_eco_edges,

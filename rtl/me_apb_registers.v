@@ -6,6 +6,7 @@ module me_apb_registers (
   input             pclk,
   input             apb_rst_n,
   input             core_rst_n,
+  input             scan_mode,
   input             apb_psel,
   input             apb_penable,
   input             apb_pwrite,
@@ -74,23 +75,23 @@ module me_apb_registers (
   // Core state seen from pclk
   // ==========================================================================
 
+  // The core reset level passes a two-flop synchronizer like any other clk
+  // signal, so CORE_RESET changes only at pclk edges. The chain has no reset
+  // and follows its input through both resets.
   wire core_alive_sync;
   reg  core_alive;
 
   sync_2ff u_core_alive_sync (
     .clk   (pclk),
-    .rst_n (core_rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
     .q     (core_alive_sync)
   );
 
   // A third flop keeps CORE_RESET set one pclk cycle longer, to refuse a
   // START set up in the first pclk cycle after rst_n rises.
-  always @(posedge pclk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      core_alive <= 1'b0;
-    else
-      core_alive <= core_alive_sync;
+  always @(posedge pclk) begin
+    core_alive <= core_alive_sync;
   end
 
   wire core_in_reset = ~core_alive;
@@ -219,21 +220,43 @@ module me_apb_registers (
   // Configuration transfer
   // ==========================================================================
 
+  // The held copy and its toggle are reset by the APB reset only at the
+  // third pclk edge after it asserts, when the core has stopped taking
+  // configuration: its flag of the APB reset falls by the third clk edge.
+  // So the held copy never changes while the core may take it. The delay
+  // chain has no reset; scan_mode drives the reset straight from the port.
+  reg [2:0] hold_reset;
+
+  always @(posedge pclk) begin
+    hold_reset <= {hold_reset[1:0], apb_rst_n};
+  end
+
+  wire hold_rst_n = scan_mode ? apb_rst_n : hold_reset[2];
+
+  // A write to LAMBDA or CONTROL, of any value, leaves a transfer pending.
   // The held copy changes only after the core has acknowledged the previous
   // one and while the core is out of reset. This keeps it stable whenever
-  // the core may sample it.
-  wire config_idle    = (config_toggle == ack_delay_2) & core_alive;
-  wire config_changed = (config_lambda != lambda) | (config_edge_clamp != edge_clamp);
+  // the core may sample it. A write in the cycle of a transfer stays pending
+  // for the next one.
+  reg config_pending;
 
-  always @(posedge pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
+  wire config_write = write & ((word == ADDRESS_CONTROL) | (word == ADDRESS_LAMBDA));
+  wire config_idle  = (config_toggle == ack_delay_2) & core_alive;
+  wire config_send  = config_idle & config_pending;
+
+  always @(posedge pclk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
       config_toggle     <= 1'b0;
       config_lambda     <= LAMBDA_RESET;
       config_edge_clamp <= 1'b0;
-    end else if (config_idle & config_changed) begin
-      config_toggle     <= ~config_toggle;
-      config_lambda     <= lambda;
-      config_edge_clamp <= edge_clamp;
+      config_pending    <= 1'b0;
+    end else begin
+      config_pending <= config_write | (config_pending & ~config_send);
+      if (config_send) begin
+        config_toggle     <= ~config_toggle;
+        config_lambda     <= lambda;
+        config_edge_clamp <= edge_clamp;
+      end
     end
   end
 

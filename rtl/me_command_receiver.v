@@ -23,12 +23,16 @@ module me_command_receiver (
   // APB state seen from clk
   // ==========================================================================
 
+  // The APB reset level passes a two-flop synchronizer like any other pclk
+  // signal, so the flag changes only at clk edges: it falls at the second or
+  // third clk edge after presetn falls. The chain has no reset and follows
+  // its input through both resets.
   wire apb_alive;
 
   sync_2ff u_apb_alive_sync (
     .clk   (clk),
-    .rst_n (apb_rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (apb_rst_n),
     .q     (apb_alive)
   );
 
@@ -55,8 +59,8 @@ module me_command_receiver (
     .q     (config_sync)
   );
 
-  // Two more flops let the in-reset flag, asserted at once, lead any
-  // toggle edge that a presetn assertion makes.
+  // Two more flops let the in-reset flag lead any toggle edge that a presetn
+  // assertion makes.
   reg start_delay_1;
   reg start_delay_2;
   reg config_delay_1;
@@ -100,12 +104,14 @@ module me_command_receiver (
   // Core configuration
   // ==========================================================================
 
-  // The held configuration is taken again in the first cycle after reset.
+  // The held configuration is taken again in the first cycle after reset,
+  // unless the APB side is in reset then: the core keeps the reset values,
+  // and the APB side sends its registers once it leaves reset.
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lambda     <= 8'h10;
       edge_clamp <= 1'b0;
-    end else if (~running | config_new) begin
+    end else if ((~running & apb_alive) | config_new) begin
       lambda     <= config_lambda;
       edge_clamp <= config_edge_clamp;
     end

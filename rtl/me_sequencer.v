@@ -84,6 +84,7 @@ module me_sequencer #(
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
     .core_rst_n        (core_rst_n),
+    .scan_mode         (scan_mode),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),

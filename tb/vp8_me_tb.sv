@@ -256,6 +256,60 @@ module vp8_me_tb;
       finish_run();
   endtask
 
+  // Twin case: the same stimulus at another lambda, whose expected words go to expect_other
+  logic [63:0] expect_other [EXPECT_DEPTH];
+  logic [63:0] twin_mem     [REF_DEPTH];
+  int          other_lambda = -1;
+
+  task automatic load_twin(input string name, input string base);
+    string dir;
+    int    strips;
+    dir = {case_root, "/", name};
+    strips = (width_mb + 6) * height_mb;
+    foreach (twin_mem[i])     twin_mem[i]     = EMPTY;
+    foreach (expect_other[i]) expect_other[i] = EMPTY;
+
+    $readmemh({dir, "/setup.hex"}, twin_mem);
+    if (int'(twin_mem[0]) != width_mb || int'(twin_mem[1]) != height_mb || int'(twin_mem[3]) != mb_count
+        || int'(twin_mem[4]) != edge_clamp || int'(twin_mem[5]) != case_candidates
+        || int'(twin_mem[2]) == lambda || twin_mem[2] > 64'd255 || twin_mem[6] !== EMPTY) begin
+      fail({"setup.hex of case ", name, " does not describe a twin of case ", base, " at another lambda"});
+      finish_run();
+    end
+    other_lambda = int'(twin_mem[2]);
+
+    foreach (twin_mem[i]) twin_mem[i] = EMPTY;
+    $readmemh({dir, "/ref.hex"}, twin_mem);
+    for (int i = 0; i < REF_DEPTH; i++)
+      if (twin_mem[i] !== ref_mem[i]) begin
+        fail($sformatf("ref.hex of case %s differs from case %s at beat %0d", name, base, i));
+        finish_run();
+      end
+    foreach (twin_mem[i]) twin_mem[i] = EMPTY;
+    $readmemh({dir, "/cur.hex"}, twin_mem);
+    for (int i = 0; i < CUR_DEPTH; i++)
+      if (twin_mem[i] !== cur_mem[i]) begin
+        fail($sformatf("cur.hex of case %s differs from case %s at beat %0d", name, base, i));
+        finish_run();
+      end
+
+    $readmemh({dir, "/expect.hex"}, expect_other);
+    if (!filled(mb_count * RESULT_BEATS, EXPECT_DEPTH, expect_other[mb_count * RESULT_BEATS - 1],
+                expect_other[mb_count * RESULT_BEATS % EXPECT_DEPTH])) begin
+      fail($sformatf("expect.hex of case %s does not hold exactly %0d words", name, mb_count * RESULT_BEATS));
+      finish_run();
+    end
+
+    // Every macroblock must tell the two lambdas apart
+    for (int m = 0; m < mb_count; m++)
+      if (expect_other[m * RESULT_BEATS] === expect_mem[m * RESULT_BEATS]
+          && expect_other[m * RESULT_BEATS + 1] === expect_mem[m * RESULT_BEATS + 1]) begin
+        fail($sformatf("cases %s and %s give the same words for macroblock %0d", base, name, m));
+        finish_run();
+      end
+    $display("case %s: expectation at lambda %0d beside lambda %0d", name, other_lambda, lambda);
+  endtask
+
   // ==========================================================================
   // Clocks, counters and resets
   // ==========================================================================
@@ -731,14 +785,56 @@ module vp8_me_tb;
     return text;
   endfunction
 
+  // Expectation of each macroblock: the case, the twin, or either one as a whole
+  localparam int EXPECT_CASE   = 0;
+  localparam int EXPECT_TWIN   = 1;
+  localparam int EXPECT_EITHER = 2;
+
+  int expect_choice = EXPECT_CASE;
+  bit mb_case_match [MB_DEPTH];
+  bit mb_twin_match [MB_DEPTH];
+  int took_case     = 0;
+  int took_twin     = 0;
+
+  task automatic check_either(input int m, input int beat, input logic [63:0] got);
+    logic [63:0] want_case;
+    logic [63:0] want_twin;
+    want_case = expect_mem[m * RESULT_BEATS + beat];
+    want_twin = expect_other[m * RESULT_BEATS + beat];
+    if (beat == 0) begin
+      mb_case_match[m] = 1;
+      mb_twin_match[m] = 1;
+    end
+    if (got !== want_case)
+      mb_case_match[m] = 0;
+    if (got !== want_twin)
+      mb_twin_match[m] = 0;
+    if (got !== want_case && got !== want_twin && bad_beats < DETAIL_LIMIT)
+      $display("%0d ns  MISMATCH macroblock %0d beat %0d: got %h, lambda %0d %h:%s, lambda %0d %h:%s", $time, m, beat,
+               got, lambda, want_case, field_report(beat, got, want_case), other_lambda, want_twin,
+               field_report(beat, got, want_twin));
+    if (got !== want_case && got !== want_twin)
+      bad_beats++;
+    if (beat == RESULT_BEATS - 1) begin
+      if (mb_case_match[m])
+        took_case++;
+      else if (mb_twin_match[m])
+        took_twin++;
+      else
+        fail($sformatf("macroblock %0d matches neither lambda %0d nor lambda %0d", m, lambda, other_lambda));
+    end
+  endtask
+
   task automatic check_beat(input int m, input int beat, input logic [63:0] got);
     logic [63:0] want;
-    want = expect_mem[m * RESULT_BEATS + beat];
+    want = expect_choice == EXPECT_TWIN ? expect_other[m * RESULT_BEATS + beat] : expect_mem[m * RESULT_BEATS + beat];
     checked_beats++;
     if (beat == 0 && (got[55:48] !== 8'(m % width_mb) || got[63:56] !== 8'(m / width_mb)))
       fail($sformatf("macroblock order: result of macroblock %0d (x %0d, y %0d) names x %0d, y %0d",
                      m, m % width_mb, m / width_mb, got[55:48], got[63:56]));
-    if (got !== want) begin
+    if (expect_choice == EXPECT_EITHER)
+      check_either(m, beat, got);
+    else if (got !== want) begin
       bad_beats++;
       if (bad_beats <= DETAIL_LIMIT)
         $display("%0d ns  MISMATCH macroblock %0d (x %0d, y %0d) beat %0d: got %h expected %h:%s",
@@ -1202,17 +1298,24 @@ module vp8_me_tb;
   // presetn swept over a START crossing
   task automatic apb_reset_over_start();
     logic [31:0] data;
+    realtime     ready_begin;
+    realtime     fall;
     for (int offset = 0; offset <= 12; offset++) begin
       apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
       command_start(1'b1, $sformatf("before presetn %0d cycles later", offset));
+      ready_begin = apb_setup_edge + PCLK_PERIOD;
       repeat (offset) @(posedge pclk);
-      apb_reset_pulse();
+      random_delay();
+      apb_reset_assert();
+      fall = $realtime;
+      #(RESET_NS);
+      presetn = 1'b1;
       repeat (6) @(posedge pclk);
 
-      // A START overtaken by presetn may be lost, but one that has taken effect runs on
+      // Five clk cycles after its ready cycle begins, the START has reached the core
       apb_read(ADDR_STATUS, data);
-      if (offset >= 5 && data[0] !== 1'b1)
-        fail($sformatf("frame lost by presetn %0d pclk cycles after START", offset));
+      if (fall - ready_begin >= 5.0 * clk_period && data[0] !== 1'b1)
+        fail($sformatf("frame lost by presetn %0.1f ns after the START's ready cycle began", fall - ready_begin));
       core_reset_pulse();
       stream_abort = 0;
       repeat (8) @(posedge pclk);
@@ -1332,6 +1435,258 @@ module vp8_me_tb;
     scan_mode = 1'b0;
     repeat (4) @(posedge pclk);
     check_status(REF_DROPPED | CUR_DROPPED, STATUS_ALL, "after scan mode");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // presetn over a START or a configuration crossing
+  // --------------------------------------------------------------------------
+
+  // A write from the current falling pclk edge, which presetn may cut before its ready cycle
+  task automatic cut_write(input logic [11:0] addr, input logic [31:0] data, output bit answered);
+    answered = 0;
+    if (presetn) begin
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b1;
+      apb_paddr   = addr;
+      apb_pwdata  = data;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      for (int cycle = 0; cycle < 4 && presetn && !answered; cycle++) begin
+        #(PCLK_PERIOD / 4.0);
+        if (presetn && apb_pready === 1'b1) begin
+          answered = 1;
+          if (apb_pslverr !== 1'b0)
+            fail($sformatf("write of %h to %h refused before presetn", data, addr));
+        end
+        @(negedge pclk);
+      end
+      if (presetn && !answered)
+        fail($sformatf("no apb_pready for the write of %h to %h", data, addr));
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // No frame, no flag, and the same LAMBDA and CONTROL in the registers and in the core
+  task automatic sweep_prepare(input int lambda_value);
+    core_reset_pulse();
+    stream_abort = 0;
+    repeat (5) @(posedge pclk);
+    apb_write(ADDR_LAMBDA, 32'(lambda_value));
+    apb_write(ADDR_CONTROL, 32'h0);
+    apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+    repeat (12) @(posedge pclk);
+  endtask
+
+  // Outcome rows of a presetn fall: 1 fixed to the old state, 2 fixed to the new one, 0 either
+  function automatic int sweep_row(input real offset, input real either_end, input string plant_name);
+    int row;
+    row = offset < clk_period ? 1 : offset >= either_end ? 2 : 0;
+    if (planted(plant_name) && row != 0)
+      row = 3 - row;
+    return row;
+  endfunction
+
+  // presetn, alone or with rst_n, stepped by less than one clk cycle from before a START's setup phase
+  // to beyond the last row of the outcome table. The offset counts from the edge that begins the ready
+  // cycle.
+  task automatic presetn_over_start(input bit with_core);
+    real         step;
+    real         offset;
+    realtime     origin;
+    bit          answered;
+    bit          started;
+    int          row;
+    int          tally [3][2];
+    logic [31:0] status_after;
+    string       what;
+    what = with_core ? "presetn and rst_n over a START" : "presetn over a START";
+    foreach (tally[i, j])
+      tally[i][j] = 0;
+    step   = 0.8 * clk_period;
+    offset = -2.0 * PCLK_PERIOD + step * random_below(1000) / 1000.0;
+
+    while (offset < 5.0 * clk_period + 2.0 * step) begin
+      sweep_prepare(lambda);
+      row = sweep_row(offset, 5.0 * clk_period, "start_sweep");
+      status_after = 32'h0;
+
+      @(negedge pclk);
+      origin = $realtime + 1.5 * PCLK_PERIOD;
+      fork
+        cut_write(ADDR_COMMAND, 32'h1, answered);
+        begin
+          sleep_until(origin + offset);
+          apb_reset_assert();
+          if (with_core)
+            core_reset_assert();
+          #(RESET_NS - 2.0 * clk_period);
+          if (with_core)
+            stream_abort = 1;
+          #(2.0 * clk_period);
+          rst_n   = 1'b1;
+          presetn = 1'b1;
+
+          // No BUSY once presetn has ended means no frame, so the stream stops early
+          repeat (4) @(posedge pclk);
+          apb_read(ADDR_STATUS, status_after);
+          if (status_after[0] !== 1'b1)
+            stream_abort = 1;
+        end
+        begin
+          sleep_until(origin + PCLK_PERIOD);
+          start_edge = clk_edges;
+          frame_live = !with_core;
+          foreach (mb_first[i])   mb_first[i]   = -1;
+          foreach (strip_last[i]) strip_last[i] = -1;
+          foreach (mb_compare[i]) mb_compare[i] = 1;
+          run_stream(mb_count);
+        end
+      join
+      stream_abort = 0;
+
+      // A frame that started must run whole with the new geometry, every beat compared
+      started = status_after[0] === 1'b1;
+      if (started) begin
+        wait_results();
+        check_frame_end(1'b1);
+      end
+      else begin
+        frame_live   = 0;
+        pending_head = pending_tail;
+        single_beats();
+        repeat (6) @(posedge pclk);
+        check_status(REF_DROPPED | CUR_DROPPED, STATUS_ALL, $sformatf("after %s at %0.1f ns", what, offset));
+      end
+      if (with_core && started != planted("start_sweep"))
+        fail($sformatf("%s at %0.1f ns: a frame %s", what, offset, started ? "started" : "did not start"));
+      if (row == 1 && started)
+        fail($sformatf("%s at %0.1f ns: a frame started, which the START must not reach", what, offset));
+      if (row == 2 && !started && !with_core)
+        fail($sformatf("%s at %0.1f ns: no frame, which the START must start", what, offset));
+      if (with_core)
+        check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, {"LAMBDA after ", what});
+      tally[row][started]++;
+      offset += step;
+    end
+    frame_live = 0;
+    $display("%s: must not start %0d/%0d, either %0d/%0d, must start %0d/%0d (points started/not)", what,
+             tally[1][1], tally[1][0], tally[0][1], tally[0][0], tally[2][1], tally[2][0]);
+    if (tally[1][0] + tally[1][1] == 0 || tally[0][0] + tally[0][1] == 0 || tally[2][0] + tally[2][1] == 0)
+      fail({what, ": a row of the outcome table got no point"});
+  endtask
+
+  // presetn, alone or with rst_n, stepped over a LAMBDA or CONTROL write from before its setup phase to
+  // beyond 12 pclk cycles after its ready cycle, which ends at the origin. A frame of one macroblock
+  // then shows the lambda that the core holds.
+  task automatic presetn_over_config(input bit with_core);
+    real         step;
+    real         offset;
+    realtime     origin;
+    bit          answered;
+    int          point;
+    int          kind;
+    int          row;
+    int          old_value;
+    int          new_value;
+    int          taken;
+    int          tally [3][2];
+    logic [11:0] addr;
+    logic [31:0] data;
+    string       what;
+    what = with_core ? "presetn and rst_n over a configuration write" : "presetn over a configuration write";
+    foreach (tally[i, j])
+      tally[i][j] = 0;
+    step   = 0.8 * clk_period;
+    offset = -3.0 * PCLK_PERIOD + step * random_below(1000) / 1000.0;
+    point  = 0;
+
+    while (offset < 12.0 * PCLK_PERIOD + 2.0 * step) begin
+      // LAMBDA from the case value to the twin's and back, or CONTROL after presetn alone, which
+      // sends the LAMBDA reset value. With rst_n the core must take the reset values, so LAMBDA
+      // gets a value of neither case. CONTROL is written 0, because EDGE_CLAMP changes results in
+      // the edge clamp revision.
+      kind = with_core ? point % 2 : point % 3;
+      old_value = kind == 1 && !with_core ? other_lambda : lambda;
+      new_value = kind == 1 && !with_core ? lambda : other_lambda;
+      addr = kind == 0 || (kind == 1 && !with_core) ? ADDR_LAMBDA : ADDR_CONTROL;
+      data = addr == ADDR_CONTROL ? 32'h0 : with_core ? 32'h2A : 32'(new_value);
+      sweep_prepare(old_value);
+      if (!with_core && kind == 2) begin
+        apb_reset_pulse();
+        repeat (4) @(posedge pclk);
+        apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+      end
+      row = sweep_row(offset, 12.0 * PCLK_PERIOD, "config_sweep");
+
+      @(negedge pclk);
+      origin = $realtime + 2.5 * PCLK_PERIOD;
+      fork
+        cut_write(addr, data, answered);
+        begin
+          sleep_until(origin + offset);
+          apb_reset_assert();
+          if (with_core)
+            core_reset_assert();
+          #(RESET_NS);
+          rst_n   = 1'b1;
+          presetn = 1'b1;
+        end
+      join
+
+      // Probe frame: the first macroblock of the case
+      repeat (5) @(posedge pclk);
+      check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, {"LAMBDA after ", what});
+      apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+      expect_choice = !with_core ? EXPECT_EITHER : planted("config_sweep") ? EXPECT_CASE : EXPECT_TWIN;
+      took_case = 0;
+      took_twin = 0;
+      command_start(1'b1, {"of a probe frame after ", what});
+      run_stream(1);
+      wait_results();
+      expect_choice = EXPECT_CASE;
+      if (with_core)
+        tally[row][0]++;
+      else if (took_case + took_twin == 1) begin
+        taken = took_twin == 1 ? other_lambda : lambda;
+        if (row == 1 && taken != old_value)
+          fail($sformatf("%s at %0.1f ns: the core took lambda %0d, which the write must not reach", what,
+                         offset, taken));
+        if (row == 2 && taken != new_value)
+          fail($sformatf("%s at %0.1f ns: the core kept lambda %0d, which the write must replace", what,
+                         offset, taken));
+        tally[row][taken == new_value]++;
+      end
+      offset += step;
+      point++;
+    end
+    core_reset_pulse();
+    stream_abort = 0;
+    repeat (8) @(posedge pclk);
+    if (with_core)
+      $display("%s: %0d points, each followed by a frame compared with lambda %0d", what, point,
+               planted("config_sweep") ? lambda : other_lambda);
+    else
+      $display("%s: old value fixed %0d/%0d, either %0d/%0d, new value fixed %0d/%0d (points old/new)", what,
+               tally[1][0], tally[1][1], tally[0][0], tally[0][1], tally[2][0], tally[2][1]);
+    if (tally[1][0] + tally[1][1] == 0 || tally[0][0] + tally[0][1] == 0 || tally[2][0] + tally[2][1] == 0)
+      fail({what, ": a row of the outcome table got no point"});
+  endtask
+
+  // Sweeps on two-macroblock frames of the smoke case at lambda 64 and its twin at lambda 16
+  task automatic run_presetn_sweeps();
+    core_reset_pulse();
+    stream_abort = 0;
+    repeat (8) @(posedge pclk);
+    load_case("smoke_l64");
+    load_twin("smoke", "smoke_l64");
+    if (other_lambda != int'(LAMBDA_RESET))
+      fail("the twin of smoke_l64 must have the reset value of lambda");
+    presetn_over_start(1'b0);
+    presetn_over_start(1'b1);
+    presetn_over_config(1'b0);
+    presetn_over_config(1'b1);
   endtask
 
   task automatic run_resets();
@@ -1835,20 +2190,45 @@ module vp8_me_tb;
       starts_accepted++;
   endtask
 
-  // CORE_RESET seen at once when rst_n falls, and at the first edges after it rises
+  // CORE_RESET around rst_n: clear for a transfer answered by pclk edge 2 after the fall, set for one
+  // with its setup phase at edge 4, and set for setup phases at edges 1 and 2 after the rise
   task automatic core_reset_bounds();
     realtime fall;
     int      setup_edge;
     bit      start;
+    bit      early;
     for (int i = 0; i < 8; i++) begin
       start      = i % 2 == 1;
-      setup_edge = (i / 2) % 2 + 1;
+      early      = (i / 2) % 2 == 0;
+      setup_edge = i / 4 + 1;
 
+      // A frame from the last step would refuse the START
+      if (start && early) begin
+        core_reset_pulse();
+        stream_abort = 0;
+        repeat (8) @(posedge pclk);
+      end
+
+      // rst_n falls just after the edge that samples the setup phase, or 3 edges before it
       @(posedge pclk);
-      #(1.0 + random_below(80) / 10.0);
-      core_reset_assert();
-      fall = $realtime;
-      core_reset_transfer(start, 1'b1, "right after rst_n falls");
+      if (early)
+        fork
+          core_reset_transfer(start, 1'b0, "answered at pclk edge 2 after rst_n falls");
+          begin
+            @(negedge pclk);
+            @(posedge pclk);
+            #(1.0 + random_below(80) / 10.0);
+            core_reset_assert();
+            fall = $realtime;
+          end
+        join
+      else begin
+        #(1.0 + random_below(80) / 10.0);
+        core_reset_assert();
+        fall = $realtime;
+        repeat (3) @(posedge pclk);
+        core_reset_transfer(start, 1'b1, "with its setup phase at pclk edge 4 after rst_n falls");
+      end
       wait_after(fall, RESET_NS);
 
       // rst_n rises inside the cycle before edge 1, away from both clock edges
@@ -1862,10 +2242,12 @@ module vp8_me_tb;
       repeat (setup_edge - 1) @(posedge pclk);
       core_reset_transfer(start, 1'b1, $sformatf("with its setup phase at pclk edge %0d after rst_n rises", setup_edge));
 
-      // Setup phases that begin 5 pclk cycles or more after the rise
+      // Setup phases that begin 5 pclk cycles or more after the rise. A START accepted as rst_n fell
+      // was abandoned with the core.
       repeat (7 - setup_edge) @(posedge pclk);
       core_reset_transfer(1'b0, 1'b0, "6 pclk cycles after rst_n rises");
-      core_reset_transfer(1'b1, 1'b0, "7 pclk cycles after rst_n rises");
+      check_status(32'h0, BUSY, "after a START answered as rst_n fell");
+      core_reset_transfer(1'b1, 1'b0, "8 pclk cycles after rst_n rises");
     end
     core_reset_pulse();
     stream_abort = 0;
@@ -1923,6 +2305,84 @@ module vp8_me_tb;
     join
     wait_results();
     check_frame_end(1'b1);
+  endtask
+
+  // presetn alone leaves the core at the case lambda, and a write of the reset values then sends them
+  task automatic config_after_apb_reset();
+    configure_frame();
+    repeat (14) @(posedge pclk);
+    apb_reset_pulse();
+    repeat (4) @(posedge pclk);
+    check_reset_values("after presetn alone");
+    apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+    command_start(1'b1, "after presetn alone, which the case lambda must survive");
+    run_stream(mb_count);
+    wait_results();
+    check_frame_end(1'b1);
+
+    if (!planted("reset_value_write")) begin
+      apb_write(ADDR_LAMBDA, LAMBDA_RESET);
+      apb_write(ADDR_CONTROL, 32'h0);
+    end
+    repeat (12) @(posedge pclk);
+    expect_choice = EXPECT_TWIN;
+    command_start(1'b1, "after the reset values were written");
+    run_stream(mb_count);
+    wait_results();
+    check_frame_end(1'b1);
+    expect_choice = EXPECT_CASE;
+  endtask
+
+  // LAMBDA switched between the case and the twin value at several distances before each macroblock
+  // starts. Each macroblock must match one lambda whole.
+  task automatic config_against_starts();
+    int          distance;
+    int          took_new;
+    logic [31:0] value;
+    configure_frame();
+    repeat (14) @(posedge pclk);
+    expect_choice = EXPECT_EITHER;
+    took_case = 0;
+    took_twin = 0;
+    cur_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    command_start(1'b1, "of a frame with writes against macroblock starts");
+    fork
+      run_stream(mb_count);
+      for (int m = 0; m < mb_count; m++) begin
+        while (!(strip_last[window_strip(m)] >= 0 && clk_edges + 1 >= strip_last[window_strip(m)] + STRIP_MARGIN
+                 && (m == 0 || clk_edges + 1 >= mb_first[m - 1] + II)))
+          @(negedge clk);
+
+        // The first beat comes 1 to 41 clk cycles after the last write's ready cycle ends. CONTROL
+        // keeps its value, because EDGE_CLAMP changes results in the edge clamp revision.
+        value = 32'(m % 2 == 0 ? other_lambda : lambda);
+        if (planted("config_mix"))
+          value = 32'(lambda | other_lambda);
+        apb_write(ADDR_LAMBDA, value);
+        if (m % 4 == 3)
+          apb_write(ADDR_CONTROL, 32'(edge_clamp * 256));
+        distance = 5 * m * 8 / mb_count + random_below(5);
+        cur_not_before = clk_edges + distance;
+        while (mb_first[m] < 0)
+          @(negedge clk);
+        cur_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+    join
+    cur_not_before = 0;
+    wait_results();
+    check_frame_end(1'b1);
+    expect_choice = EXPECT_CASE;
+
+    // Even macroblocks were preceded by a write of the twin value, odd ones by the case value
+    took_new = 0;
+    for (int m = 0; m < mb_count; m++)
+      if (mb_case_match[m] == (m % 2 == 1))
+        took_new++;
+    $display("writes against macroblock starts: %0d macroblocks took lambda %0d, %0d took lambda %0d, %0d took the value just written",
+             took_case, lambda, took_twin, other_lambda, took_new);
+    apb_write(ADDR_LAMBDA, 32'(lambda));
+    apb_write(ADDR_CONTROL, 32'(edge_clamp * 256));
+    repeat (12) @(posedge pclk);
   endtask
 
   task automatic run_apb_rules();
@@ -2043,6 +2503,8 @@ module vp8_me_tb;
     watchdog_ns = 200_000.0 + 3.0 * clk_period * (mb_count * II + height_mb * 2_000 + 4_000);
     if (test_name == "resets" || test_name == "apb_rules" || test_name == "interface_rules")
       watchdog_ns = watchdog_ns + 40.0 * clk_period * 4_000;
+    if (test_name == "resets")
+      watchdog_ns = watchdog_ns + clk_period * 400_000;
     if (test_name == "stream_rules" || test_name == "interface_rules")
       watchdog_ns = watchdog_ns + 4.0 * 3.0 * clk_period * (mb_count * II + 4_000);
     fork
@@ -2091,10 +2553,22 @@ module vp8_me_tb;
     end
   end
 
+  bit resets_ended         = 1'b0;
+  bit apb_rules_part_ended = 1'b0;
+
   initial begin : resets_process
     wait (run_started);
     if (test_name == "resets") begin
       run_resets();
+      resets_ended = 1'b1;
+    end
+  end
+
+  initial begin : presetn_sweep_process
+    wait (run_started);
+    if (test_name == "resets") begin
+      wait (resets_ended);
+      run_presetn_sweeps();
       run_finished = 1'b1;
     end
   end
@@ -2103,6 +2577,17 @@ module vp8_me_tb;
     wait (run_started);
     if (test_name == "apb_rules" || test_name == "interface_rules") begin
       run_apb_rules();
+      apb_rules_part_ended = 1'b1;
+    end
+  end
+
+  initial begin : config_value_process
+    wait (run_started);
+    if (test_name == "apb_rules" || test_name == "interface_rules") begin
+      wait (apb_rules_part_ended);
+      load_twin("splits_l16", case_name);
+      config_after_apb_reset();
+      config_against_starts();
       apb_rules_ended = 1'b1;
       if (test_name == "apb_rules")
         run_finished = 1'b1;

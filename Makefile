@@ -4,7 +4,11 @@
 
 DESIGN      := vp8_me
 BUILD       ?= build
-DESIGN_JSON ?= design.json
+
+# rtl/ holds release 1.2. The layout flow from synthesis to the final layout
+# builds release 1.1, the start of the 1.2 layout ECO, from a copy of rtl/
+# with the reset crossing fix taken out (section 1.2 ECO below).
+DESIGN_JSON ?= designs/vp8_me_1.1.json
 
 include tools/tools.mk
 
@@ -15,7 +19,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                $(DESIGN_JSON) 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
-RTL_FILES := $(sort $(wildcard rtl/*.v))
+$(error no RTL files read from $(DESIGN_JSON))
 endif
 
 SDC_FILES  := $(wildcard constraints/*.sdc)
@@ -30,6 +34,7 @@ CLOCK_CORNERS := slow fast
 # Parasitics of the slow and fast views and clock figures of the final layout
 # in folder $(1)
 corner_spefs  = $(1)/$(DESIGN)_slow.spef $(1)/$(DESIGN)_fast.spef
+clock_reports = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(1)/clocks_$(mode)_$(corner).rpt))
 
 # ------------------------------------------------------------------------------
 # Reference model
@@ -92,13 +97,82 @@ equiv-synth: $(BUILD)/synth/$(DESIGN).v
 	$(call equivalence,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equiv_synth)
 
 # ------------------------------------------------------------------------------
-# ECO revision
+# Release 1.1 sources
+# ------------------------------------------------------------------------------
+
+# Release 1.1 is rtl/ with eco/reset_fix.patch taken out. The copy must match
+# the release's checksums, and a file is replaced only when its content
+# changes, so that the layout built from it stays current.
+START_RTL   := $(BUILD)/v1.1/rtl
+START_FILES := $(addprefix $(START_RTL)/,$(notdir $(wildcard rtl/*.v)))
+
+$(START_FILES): $(START_RTL)/.patched ;
+
+$(START_RTL)/.patched: $(wildcard rtl/*.v) eco/reset_fix.patch eco/release_1.1.md5
+	rm -rf $(BUILD)/v1.1/copy && mkdir -p $(BUILD)/v1.1/copy $(START_RTL)
+	cp -r rtl $(BUILD)/v1.1/copy/rtl
+	patch -R -p1 -s -d $(BUILD)/v1.1/copy < eco/reset_fix.patch
+	cd $(BUILD)/v1.1/copy && md5sum --quiet -c $(CURDIR)/eco/release_1.1.md5
+	for file in $(BUILD)/v1.1/copy/rtl/*.v; do \
+	  cmp -s $$file $(START_RTL)/$$(basename $$file) || cp $$file $(START_RTL)/; \
+	done
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Layout ECO
+# ------------------------------------------------------------------------------
+
+# A revision laid out as a functional ECO on a routed layout: its netlist
+# with the start layout's scan, then the stage that has the routed layout
+# take it on. $(1): the revision's build folder, $(2): its design file,
+# $(3): its RTL, $(4): folder of the start layout, $(5): that layout's scan
+# chain listing
+define eco_layout
+$(1)/synth/$(DESIGN).v: $(3)
+	$$(MAKE) synth BUILD=$(1) DESIGN_JSON=$(2)
+
+$(1)/layout/target.v: $(1)/synth/$(DESIGN).v $(4)/$(DESIGN).odb scripts/eco_netlist.py
+	mkdir -p $(1)/layout
+	python3 scripts/eco_netlist.py --target $(1)/synth/$(DESIGN).v --base $(4)/$(DESIGN).v \
+	  --settings flow/settings.tcl --out $$@ --new-registers $(1)/layout/new_registers.txt
+
+$(1)/final/$(DESIGN).odb: $(1)/layout/target.v flow/revision_eco.tcl $$(FLOW_FILES) $$(SDC_FILES) $$(TOOL_FILES)
+	$$(call revision_stage,$(1),$(4),$(5))
+
+$(1)/final/$(DESIGN).gds: $(1)/final/$(DESIGN).odb flow/gds.py
+	$$(call gds_merge,$(1)/final/$(DESIGN))
+
+$(1)/final/$(DESIGN)_%.spef: $(1)/final/$(DESIGN).odb scripts/corner_spef.py
+	python3 scripts/corner_spef.py $(1)/final/$(DESIGN).spef --corner $$* --out $$@
+
+$(1)/views/$(DESIGN)_%.lib: $(1)/final/$(DESIGN).odb $$(call corner_spefs,$(1)/final) flow/views.tcl \
+                            $$(FLOW_FILES) $$(SDC_FILES)
+	$$(call layout_view,$$*,$(1)/final,$(1)/views)
+
+$(1)/views/$(DESIGN).lef: $(1)/views/$(DESIGN)_slow.lib
+
+$(1)/clocks/clocks_%.rpt: $(1)/final/$(DESIGN).odb $$(call corner_spefs,$(1)/final) flow/clock_report.tcl \
+                          $$(FLOW_FILES) $$(SDC_FILES)
+	$$(call clock_report,$$(word 2,$$(subst _, ,$$*)),$$(word 1,$$(subst _, ,$$*)),$(1)/final,$(1)/clocks)
+
+$(1)/views/$(DESIGN)_%.sdc: $(1)/clocks/clocks_%_slow.rpt
+	mkdir -p $$(dir $$@)
+	cp $(1)/clocks/$(DESIGN)_$$*.sdc $$@
+endef
+
+# Hand-off items of an ECO layout in folder $(1)
+eco_handoff = $(1)/final/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).lib) \
+              $(1)/views/$(DESIGN).lef $(foreach mode,$(CLOCK_MODES),$(1)/views/$(DESIGN)_$(mode).sdc) \
+              $(call clock_reports,$(1)/clocks)
+
+# ------------------------------------------------------------------------------
+# Edge clamp revision
 # ------------------------------------------------------------------------------
 
 # The EDGE_CLAMP revision is the base RTL with eco/edge_clamp.patch applied to
-# a copy, so that the base database still builds from rtl/.
+# a copy. Its release 1.1 layout in build/clamp is an ECO on the base's
+# release 1.1 layout, and the start of its release 1.2 layout.
 ECO_BUILD  := $(BUILD)/clamp
-ECO_DESIGN := designs/vp8_me_eco.json
 ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
               test=config_late,case=eco_edges,seed=10 test=smoke test=workload \
               test=edges,seed=2 test=splits,seed=3 test=subpel,seed=4 \
@@ -106,62 +180,77 @@ ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
               test=config_late,seed=7,case=splits test=resets,seed=8 test=resets,seed=9 \
               test=interface_rules,seed=12
 
-.PHONY: eco-rtl eco-bench eco-synth eco-views eco-layout eco-equiv eco-scan-sim eco-signoff
+.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-equiv eco-scan-sim eco-signoff fix-layout fix-equiv \
+        fix-scan-sim start-layout check-start-rtl
 
-eco-rtl: $(ECO_BUILD)/rtl/me_window.v
-
-$(ECO_BUILD)/rtl/me_window.v: $(wildcard rtl/*.v) eco/edge_clamp.patch
+$(ECO_BUILD)/rtl/me_window.v: $(START_RTL)/.patched eco/edge_clamp.patch
 	rm -rf $(ECO_BUILD)/rtl
 	mkdir -p $(ECO_BUILD)
-	cp -r rtl $(ECO_BUILD)/rtl
+	cp -r $(START_RTL) $(ECO_BUILD)/rtl
 	patch -p1 -s -d $(ECO_BUILD) < eco/edge_clamp.patch
 
+$(eval $(call eco_layout,$(ECO_BUILD),designs/vp8_me_eco_1.1.json,$(ECO_BUILD)/rtl/me_window.v,$(BUILD)/final,$(BUILD)/scan_chains/chains.txt))
+
+# ------------------------------------------------------------------------------
+# Release 1.2 ECO
+# ------------------------------------------------------------------------------
+
+# Release 1.2 adds the reset crossing fix (eco/README.rst) to both revisions,
+# each as a functional ECO on its routed release 1.1 layout.
+FIX_BUILD       := $(BUILD)/v1.2
+CLAMP_FIX_BUILD := $(ECO_BUILD)/v1.2
+FIX_FINAL       := $(FIX_BUILD)/final/$(DESIGN)
+CLAMP_FIX_FINAL := $(CLAMP_FIX_BUILD)/final/$(DESIGN)
+ECO_DESIGN      := designs/vp8_me_eco.json
+
+$(CLAMP_FIX_BUILD)/rtl/me_window.v: $(wildcard rtl/*.v) eco/edge_clamp.patch
+	rm -rf $(CLAMP_FIX_BUILD)/rtl
+	mkdir -p $(CLAMP_FIX_BUILD)
+	cp -r rtl $(CLAMP_FIX_BUILD)/rtl
+	patch -p1 -s -d $(CLAMP_FIX_BUILD) < eco/edge_clamp.patch
+
+$(eval $(call eco_layout,$(FIX_BUILD),design.json,$(wildcard rtl/*.v),$(BUILD)/final,$(BUILD)/scan_chains/chains.txt))
+$(eval $(call eco_layout,$(CLAMP_FIX_BUILD),$(ECO_DESIGN),$(CLAMP_FIX_BUILD)/rtl/me_window.v,$(ECO_BUILD)/final,$(ECO_BUILD)/final/chains.txt))
+
+eco-rtl: $(CLAMP_FIX_BUILD)/rtl/me_window.v
+
+# The revision's bench runs on its release 1.2 RTL
 eco-bench: eco-rtl
-	$(call simulate,$(ECO_BUILD)/rtl,$(ECO_BUILD)/bench,ECO_RUNS)
+	$(call simulate,$(CLAMP_FIX_BUILD)/rtl,$(CLAMP_FIX_BUILD)/bench,ECO_RUNS)
 
-eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
+eco-synth: $(CLAMP_FIX_BUILD)/synth/$(DESIGN).v
 
-$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/rtl/me_window.v
-	$(MAKE) synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+eco-layout: $(call eco_handoff,$(CLAMP_FIX_BUILD))
+	python3 scripts/clock_table.py $(CLAMP_FIX_BUILD)/clocks --out $(CLAMP_FIX_BUILD)/clocks/clock_table.txt
 
-# Layout ECO on the routed base: the revision's netlist with the base's scan,
-# then the stage that has the routed base take it on.
-ECO_FINAL := $(ECO_BUILD)/final/$(DESIGN)
+fix-layout: $(call eco_handoff,$(FIX_BUILD)) $(FIX_FINAL).png
+	python3 scripts/clock_table.py $(FIX_BUILD)/clocks --out $(FIX_BUILD)/clocks/clock_table.txt
 
-$(ECO_BUILD)/layout/target.v: $(ECO_BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).odb scripts/eco_netlist.py
-	mkdir -p $(ECO_BUILD)/layout
-	python3 scripts/eco_netlist.py --target $(ECO_BUILD)/synth/$(DESIGN).v --base $(BUILD)/final/$(DESIGN).v \
-	  --settings flow/settings.tcl --out $@ --new-registers $(ECO_BUILD)/layout/new_registers.txt
+# The release 1.1 layouts that the ECO starts from must equal the release's
+# by checksum, and so must their sources.
+start-layout: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/final/$(DESIGN).odb
+	cd $(BUILD) && md5sum -c $(CURDIR)/eco/release_1.1_layout.md5
 
-$(ECO_FINAL).odb: $(ECO_BUILD)/layout/target.v flow/revision_eco.tcl $(FLOW_FILES) $(SDC_FILES) $(TOOL_FILES)
-	$(call revision_stage,$(ECO_BUILD))
+check-start-rtl: $(START_RTL)/.patched
+	cd $(dir $(START_RTL)) && md5sum --quiet -c $(CURDIR)/eco/release_1.1.md5
 
-$(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds.py
-	$(call gds_merge,$(ECO_FINAL))
+# Equivalence of each routed netlist with its RTL
+fix-equiv: $(FIX_FINAL).odb
+	$(MAKE) --no-print-directory equiv-netlist DESIGN_JSON=design.json \
+	  EQUIV_NETLIST=$(FIX_FINAL).v EQUIV_STAGES=$(FIX_BUILD)/synth/stages EQUIV_OUT=$(FIX_BUILD)/equiv
 
-$(ECO_FINAL)_%.spef: $(ECO_FINAL).odb scripts/corner_spef.py
-	python3 scripts/corner_spef.py $(ECO_FINAL).spef --corner $* --out $@
+eco-equiv: $(CLAMP_FIX_FINAL).odb
+	$(MAKE) --no-print-directory equiv-netlist DESIGN_JSON=$(ECO_DESIGN) \
+	  EQUIV_NETLIST=$(CLAMP_FIX_FINAL).v EQUIV_STAGES=$(CLAMP_FIX_BUILD)/synth/stages EQUIV_OUT=$(CLAMP_FIX_BUILD)/equiv
 
-$(ECO_BUILD)/views/$(DESIGN)_%.lib: $(ECO_FINAL).odb $(call corner_spefs,$(ECO_BUILD)/final) flow/views.tcl \
-                                    $(FLOW_FILES) $(wildcard constraints/*.sdc)
-	$(call layout_view,$*,$(ECO_BUILD)/final,$(ECO_BUILD)/views)
+# Shift through every chain of each routed netlist
+fix-scan-sim: $(FIX_FINAL).odb
+	$(MAKE) --no-print-directory scan-sim BUILD=$(FIX_BUILD) SCAN_LISTING=$(FIX_BUILD)/final/chains.txt \
+	  SCAN_NETLIST=$(FIX_FINAL).v -o $(FIX_BUILD)/scan_chains/$(DESIGN).odb
 
-$(ECO_BUILD)/views/$(DESIGN).lef: $(ECO_BUILD)/views/$(DESIGN)_slow.lib
-
-eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(DESIGN)_$(corner).lib) $(ECO_BUILD)/views/$(DESIGN).lef \
-           $(foreach mode,$(CLOCK_MODES),$(ECO_BUILD)/views/$(DESIGN)_$(mode).sdc)
-
-eco-layout: $(ECO_FINAL).gds eco-views eco-clock-report
-
-# Equivalence of the revision's routed netlist with the patched RTL
-eco-equiv: $(ECO_FINAL).odb
-	$(MAKE) --no-print-directory equiv-netlist BUILD=$(BUILD) DESIGN_JSON=$(ECO_DESIGN) \
-	  EQUIV_NETLIST=$(ECO_FINAL).v EQUIV_STAGES=$(ECO_BUILD)/synth/stages EQUIV_OUT=$(ECO_BUILD)/equiv
-
-# Shift through every chain of the revision's routed netlist
-eco-scan-sim: $(ECO_FINAL).odb
-	$(MAKE) --no-print-directory scan-sim BUILD=$(ECO_BUILD) SCAN_LISTING=$(ECO_BUILD)/final/chains.txt \
-	  SCAN_NETLIST=$(ECO_FINAL).v -o $(ECO_BUILD)/scan_chains/$(DESIGN).odb
+eco-scan-sim: $(CLAMP_FIX_FINAL).odb
+	$(MAKE) --no-print-directory scan-sim BUILD=$(CLAMP_FIX_BUILD) SCAN_LISTING=$(CLAMP_FIX_BUILD)/final/chains.txt \
+	  SCAN_NETLIST=$(CLAMP_FIX_FINAL).v -o $(CLAMP_FIX_BUILD)/scan_chains/$(DESIGN).odb
 
 eco-signoff: eco-layout
 	status=0; \
@@ -171,57 +260,74 @@ eco-signoff: eco-layout
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Reset-domain crossings
+# ------------------------------------------------------------------------------
+
+.PHONY: rdc-check rdc-check-fault
+
+# From each domain's resets and the registers that they clear, a path into
+# the other clock must end in the first stage of a two-flop synchronizer, or
+# be held data taken under a synchronized flag (scripts/rdc_check.py).
+RDC_ARGS = --liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+           $(foreach macro,$(MACROS),--liberty $(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib) \
+           --domain clk:rst_n --domain pclk:presetn --static scan_mode=0 --static scan_en=0
+
+rdc-check: $(FIX_FINAL).odb $(CLAMP_FIX_FINAL).odb
+	mkdir -p $(BUILD)/rdc
+	status=0; \
+	python3 scripts/rdc_check.py $(FIX_FINAL).v $(RDC_ARGS) > $(BUILD)/rdc/base.txt || status=1; \
+	tail -1 $(BUILD)/rdc/base.txt; \
+	python3 scripts/rdc_check.py $(CLAMP_FIX_FINAL).v $(RDC_ARGS) > $(BUILD)/rdc/revision.txt || status=1; \
+	tail -1 $(BUILD)/rdc/revision.txt; \
+	exit $$status
+
+# Both release 1.1 layouts must fail, exactly (not for want of an input), at
+# the APB reset clearing the core's flag (S4), the core reset clearing the
+# pclk flags (S6), and the held lambda that the APB reset clears under the
+# core's load.
+rdc-check-fault: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/final/$(DESIGN).odb
+	mkdir -p $(BUILD)/rdc
+	for layout in final clamp/final; do \
+	  out=$(BUILD)/rdc/release_1.1_$$(echo $$layout | tr / _).txt; \
+	  python3 scripts/rdc_check.py $(BUILD)/$$layout/$(DESIGN).v $(RDC_ARGS) > $$out; \
+	  test $$? -eq 1 || exit 1; \
+	  tail -1 $$out; \
+	  test $$(grep -c 'u_apb_reset.u_sync.second.* -> .*u_receiver.u_apb_alive_sync.\(first\|second\).*/RESET_B: cleared by the other domain' $$out) = 2 || exit 1; \
+	  test $$(grep -c 'u_core_reset.u_sync.second.* -> .*u_registers.\(u_core_alive_sync.first\|u_core_alive_sync.second\|core_alive\).*/RESET_B: cleared by the other domain' $$out) = 3 || exit 1; \
+	  test $$(grep -c 'config_lambda\[[0-7]\].* -> .*u_receiver.lambda\[[0-7]\].*/D: held data from a register that an asynchronously asserted reset clears' $$out) = 8 || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
 # Clock report
 # ------------------------------------------------------------------------------
 
-.PHONY: clock-report eco-clock-report clock-report-fault
+.PHONY: clock-report clock-report-fault
 
-# $(1): report folder
-clock_reports = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(1)/clocks_$(mode)_$(corner).rpt))
-
-# Insertion delay and skew of each mode and corner on the final layout, one
-# session each. The slow sessions also write each mode's resolved
-# constraints, which the views take.
-$(BUILD)/clocks/clocks_%.rpt: $(BUILD)/final/$(DESIGN).odb $(call corner_spefs,$(BUILD)/final) flow/clock_report.tcl \
-                              $(FLOW_FILES) $(SDC_FILES)
-	$(call clock_report,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)),$(BUILD)/final,$(BUILD)/clocks)
-
-clock-report: $(call clock_reports,$(BUILD)/clocks)
-	python3 scripts/clock_table.py $(BUILD)/clocks --out $(BUILD)/clocks/clock_table.txt
-
-$(ECO_BUILD)/clocks/clocks_%.rpt: $(ECO_FINAL).odb $(call corner_spefs,$(ECO_BUILD)/final) flow/clock_report.tcl \
-                                  $(FLOW_FILES) $(SDC_FILES)
-	$(call clock_report,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*)),$(ECO_BUILD)/final,$(ECO_BUILD)/clocks)
-
-eco-clock-report: $(call clock_reports,$(ECO_BUILD)/clocks)
-	python3 scripts/clock_table.py $(ECO_BUILD)/clocks --out $(ECO_BUILD)/clocks/clock_table.txt
+# Insertion delay and skew of each mode and corner are reported on each final
+# layout, one session each (rules of eco_layout). The slow sessions also
+# write each mode's resolved constraints, which the views take.
+clock-report: $(call clock_reports,$(FIX_BUILD)/clocks)
+	python3 scripts/clock_table.py $(FIX_BUILD)/clocks --out $(FIX_BUILD)/clocks/clock_table.txt
 
 # A copy of the base reports whose shift mode at the fast corner has lost
 # its pclk section must stop the table, and so must a copy whose fast
 # corner names the typical extraction.
-clock-report-fault: $(call clock_reports,$(BUILD)/clocks)
-	rm -rf $(BUILD)/clocks_fault && mkdir -p $(BUILD)/clocks_fault
-	cp $^ $(BUILD)/clocks_fault
-	sed -i '/^clock pclk/,$$d' $(BUILD)/clocks_fault/clocks_shift_fast.rpt
-	! python3 scripts/clock_table.py $(BUILD)/clocks_fault --out $(BUILD)/clocks_fault/clock_table.txt \
-	  2> $(BUILD)/clocks_fault/table.log
-	grep -x 'clock_table: .*/clocks_shift_fast.rpt: no section for clock pclk' $(BUILD)/clocks_fault/table.log
-	cp $^ $(BUILD)/clocks_fault
-	sed -i 's|^\(parasitics *.*/$(DESIGN)\)_fast\.spef$$|\1.spef|' $(BUILD)/clocks_fault/clocks_func_fast.rpt
-	grep -q '^parasitics *.*/$(DESIGN)\.spef$$' $(BUILD)/clocks_fault/clocks_func_fast.rpt
-	! python3 scripts/clock_table.py $(BUILD)/clocks_fault --out $(BUILD)/clocks_fault/clock_table.txt \
-	  2> $(BUILD)/clocks_fault/table_rc.log
+CLOCK_FAULT := $(FIX_BUILD)/clocks_fault
+
+clock-report-fault: $(call clock_reports,$(FIX_BUILD)/clocks)
+	rm -rf $(CLOCK_FAULT) && mkdir -p $(CLOCK_FAULT)
+	cp $^ $(CLOCK_FAULT)
+	sed -i '/^clock pclk/,$$d' $(CLOCK_FAULT)/clocks_shift_fast.rpt
+	! python3 scripts/clock_table.py $(CLOCK_FAULT) --out $(CLOCK_FAULT)/clock_table.txt \
+	  2> $(CLOCK_FAULT)/table.log
+	grep -x 'clock_table: .*/clocks_shift_fast.rpt: no section for clock pclk' $(CLOCK_FAULT)/table.log
+	cp $^ $(CLOCK_FAULT)
+	sed -i 's|^\(parasitics *.*/$(DESIGN)\)_fast\.spef$$|\1.spef|' $(CLOCK_FAULT)/clocks_func_fast.rpt
+	grep -q '^parasitics *.*/$(DESIGN)\.spef$$' $(CLOCK_FAULT)/clocks_func_fast.rpt
+	! python3 scripts/clock_table.py $(CLOCK_FAULT) --out $(CLOCK_FAULT)/clock_table.txt \
+	  2> $(CLOCK_FAULT)/table_rc.log
 	grep -x 'clock_table: .*/clocks_func_fast.rpt: the fast corner is timed on .*/$(DESIGN)\.spef, not on \*_fast\.spef' \
-	  $(BUILD)/clocks_fault/table_rc.log
-
-# Hand-off constraints of each mode, from the report's slow session
-$(BUILD)/views/$(DESIGN)_%.sdc: $(BUILD)/clocks/clocks_%_slow.rpt
-	mkdir -p $(dir $@)
-	cp $(BUILD)/clocks/$(DESIGN)_$*.sdc $@
-
-$(ECO_BUILD)/views/$(DESIGN)_%.sdc: $(ECO_BUILD)/clocks/clocks_%_slow.rpt
-	mkdir -p $(dir $@)
-	cp $(ECO_BUILD)/clocks/$(DESIGN)_$*.sdc $@
+	  $(CLOCK_FAULT)/table_rc.log
 
 # ------------------------------------------------------------------------------
 # Pin order
@@ -235,8 +341,8 @@ PIN_DOC := doc/integration.rst
 # revision, the base first. A missing abstract fails, and no layout is built.
 check-pins:
 	status=0; \
-	python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(BUILD)/views/$(DESIGN).lef || status=1; \
-	python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(ECO_BUILD)/views/$(DESIGN).lef || status=1; \
+	python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(FIX_BUILD)/views/$(DESIGN).lef || status=1; \
+	python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(CLAMP_FIX_BUILD)/views/$(DESIGN).lef || status=1; \
 	exit $$status
 
 # A copy of the base abstract with res_valid moved 0.01 um along the east
@@ -245,8 +351,8 @@ check-pins-fault:
 	mkdir -p $(BUILD)/pin_fault
 	awk -v CONVFMT=%.3f -v OFMT=%.3f '/^  PIN res_valid$$/ { pin = 1 } \
 	  pin && $$1 == "RECT" { $$3 += 0.01; $$5 += 0.01; pin = 0 } { print }' \
-	  $(BUILD)/views/$(DESIGN).lef > $(BUILD)/pin_fault/$(DESIGN).lef
-	! cmp -s $(BUILD)/views/$(DESIGN).lef $(BUILD)/pin_fault/$(DESIGN).lef
+	  $(FIX_BUILD)/views/$(DESIGN).lef > $(BUILD)/pin_fault/$(DESIGN).lef
+	! cmp -s $(FIX_BUILD)/views/$(DESIGN).lef $(BUILD)/pin_fault/$(DESIGN).lef
 	! python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(BUILD)/pin_fault/$(DESIGN).lef \
 	  > $(BUILD)/pin_fault/check.log
 	grep -x 'pin_table: 1 difference between .*' $(BUILD)/pin_fault/check.log
@@ -259,8 +365,8 @@ check-pins-fault:
 # delay arc. Missing views fail, and no layout is built.
 check-views:
 	status=0; \
-	python3 scripts/check_views.py $(BUILD)/views || status=1; \
-	python3 scripts/check_views.py $(ECO_BUILD)/views || status=1; \
+	python3 scripts/check_views.py $(FIX_BUILD)/views || status=1; \
+	python3 scripts/check_views.py $(CLAMP_FIX_BUILD)/views || status=1; \
 	exit $$status
 
 # A fast view that carries the slow corner's delays under the fast corner's
@@ -268,9 +374,9 @@ check-views:
 # loaded can, must fail on its delays.
 check-views-fault:
 	rm -rf $(BUILD)/views_fault && mkdir -p $(BUILD)/views_fault
-	cp $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_typ.lib $(BUILD)/views_fault
+	cp $(FIX_BUILD)/views/$(DESIGN)_slow.lib $(FIX_BUILD)/views/$(DESIGN)_typ.lib $(BUILD)/views_fault
 	sed -e 's/^library ($(DESIGN)_slow)/library ($(DESIGN)_fast)/' -e 's/^  nom_temperature : 125.0;/  nom_temperature : -40.0;/' \
-	  -e 's/^  nom_voltage : 1.08;/  nom_voltage : 1.32;/' $(BUILD)/views/$(DESIGN)_slow.lib > $(BUILD)/views_fault/$(DESIGN)_fast.lib
+	  -e 's/^  nom_voltage : 1.08;/  nom_voltage : 1.32;/' $(FIX_BUILD)/views/$(DESIGN)_slow.lib > $(BUILD)/views_fault/$(DESIGN)_fast.lib
 	test $$(grep -c -x 'library ($(DESIGN)_fast) {\|  nom_temperature : -40.0;\|  nom_voltage : 1.32;' \
 	  $(BUILD)/views_fault/$(DESIGN)_fast.lib) = 3
 	! python3 scripts/check_views.py $(BUILD)/views_fault > $(BUILD)/views_fault/check.log 2>&1
@@ -299,11 +405,11 @@ define antenna_deck
 	  -rd report=$(abspath $(3)).lyrdb > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 endef
 
-$(BUILD)/antenna/base.lyrdb: $(BUILD)/final/$(DESIGN).gds $(BUILD)/antenna/strict.drc
+$(BUILD)/antenna/base.lyrdb: $(FIX_FINAL).gds $(BUILD)/antenna/strict.drc
 	rm -f $@
 	$(call antenna_deck,$<,$(DESIGN),$(basename $@))
 
-$(BUILD)/antenna/revision.lyrdb: $(ECO_FINAL).gds $(BUILD)/antenna/strict.drc
+$(BUILD)/antenna/revision.lyrdb: $(CLAMP_FIX_FINAL).gds $(BUILD)/antenna/strict.drc
 	rm -f $@
 	$(call antenna_deck,$<,$(DESIGN),$(basename $@))
 
@@ -397,47 +503,34 @@ define gds_merge
 	  --out $(1).gds > $(dir $(1))gds.log 2>&1 || { tail -20 $(dir $(1))gds.log; exit 1; }
 endef
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
-	$(call gds_merge,$(BUILD)/final/$(DESIGN))
+# Release 1.2 of the base: GDS, a timing view for each corner, the abstract,
+# each mode's constraints and the clock report (rules of eco_layout)
+gds: $(FIX_FINAL).gds
 
-gds: $(BUILD)/final/$(DESIGN).gds
+views: $(call eco_handoff,$(FIX_BUILD))
 
-# Parasitics of the final layout at the slow and fast corners' interconnect,
-# for their views and clock figures
-$(BUILD)/final/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN).odb scripts/corner_spef.py
-	python3 scripts/corner_spef.py $(BUILD)/final/$(DESIGN).spef --corner $* --out $@
+final: fix-layout
 
-# Hand-off views: a timing view for each corner and the abstract.
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(call corner_spefs,$(BUILD)/final) flow/views.tcl \
-                                $(FLOW_FILES) $(wildcard constraints/*.sdc)
-	$(call layout_view,$*,$(BUILD)/final,$(BUILD)/views)
-
-$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_slow.lib
-
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/views/$(DESIGN).lef \
-       $(foreach mode,$(CLOCK_MODES),$(BUILD)/views/$(DESIGN)_$(mode).sdc)
-
-final: gds $(BUILD)/final/$(DESIGN).png views clock-report
-
-# Sign-off reads the final DEF, GDS and the synthesized netlist.
-# SIGNOFF_FLAGS adds options to the whole run, such as --record.
-# The project's own checks run even when the sign-off command fails, so that
-# every miss is seen in one run. make signoff signs off the base and then the
-# edge clamp revision, one whole run after the other.
+# Sign-off reads the final DEF, GDS and the synthesized netlist of release
+# 1.2, and compares the layout with its release 1.1 start. SIGNOFF_FLAGS adds
+# options to the whole run, such as --release. The project's own checks run
+# even when the sign-off command fails, so that every miss is seen in one
+# run. make signoff signs off the base and then the edge clamp revision, one
+# whole run after the other.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory base-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
-base-signoff: final
+base-signoff: fix-layout
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck xcheck-netlist route-usage clock-report-fault \
-	  || status=1; \
+	$(MAKE) --no-print-directory start-layout check-start-rtl check-floorplan fix-equiv fix-scan-sim xcheck \
+	  xcheck-netlist route-usage clock-report-fault rdc-check rdc-check-fault || status=1; \
 	exit $$status
 
-signoff-timing: final
+signoff-timing: fix-layout
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only slack,electrical,clocks,sdc,constrained,exceptions \
 	  -j $(THREADS) --out $(BUILD)/signoff/timing
 
@@ -465,7 +558,7 @@ xcheck:
 	$(call simulate_gates,$(BUILD)/xcheck/rtl_smoke.log,XCHECK PASS,$(XCHECK_RTL) $(XCHECK_BENCH),$(XCHECK_TOPS),+test=smoke)
 	$(call simulate_gates,$(BUILD)/xcheck/rtl_resets.log,XCHECK PASS,$(XCHECK_RTL) $(XCHECK_BENCH),$(XCHECK_TOPS),+test=resets +seed=8)
 
-xcheck-netlist: $(BUILD)/synth/$(DESIGN).v
+xcheck-netlist: $(FIX_BUILD)/synth/$(DESIGN).v
 	$(call simulate_gates,$(BUILD)/xcheck/netlist_smoke.log,XCHECK PASS,$< $(XCHECK_BENCH),$(XCHECK_TOPS),+test=smoke)
 	$(call simulate_gates,$(BUILD)/xcheck/netlist_resets.log,XCHECK PASS,$< $(XCHECK_BENCH),$(XCHECK_TOPS),+test=resets +seed=8)
 

@@ -1,5 +1,5 @@
 ==========================================
-Warta-ME edge clamp revision
+Warta-ME revisions and layout ECOs
 ==========================================
 
 1. Design
@@ -68,24 +68,28 @@ syntheses, so the unit figures above carry that noise.
 ======
 
 The base RTL stays as it is. ``make eco-rtl`` copies ``rtl/`` to
-``build/clamp/rtl`` and applies ``edge_clamp.patch`` with ``patch -p1``. The
-following table lists the targets.
+``build/clamp/v1.2/rtl`` and applies ``edge_clamp.patch`` with ``patch -p1``.
+The revision's release 1.1 RTL in ``build/clamp/rtl`` is made the same way
+from the base's release 1.1 RTL (section 7). The following table lists the
+targets.
 
 ============== =====================================================================
 Target         Function
 ============== =====================================================================
-eco-rtl        Patched copy of the RTL in build/clamp/rtl
+eco-rtl        Patched copy of the RTL in build/clamp/v1.2/rtl
 eco-bench      Testbench on the patched copy: the edge clamp cases and every base run
-eco-synth      Synthesis of the patched copy into build/clamp/synth
-eco-layout     Layout ECO on the routed base, with GDS, in build/clamp/final
+eco-synth      Synthesis of the patched copy into build/clamp/v1.2/synth
+eco-layout     Layout ECO on the revision's release 1.1 layout, with GDS, views and
+               clock report, in build/clamp/v1.2
 eco-equiv      Equivalence of the revision's routed netlist with the patched RTL
 eco-scan-sim   Shift through all eight chains of the revision's routed netlist
-eco-signoff    The sign-off command on ``vp8_me_eco``, then eco-equiv and eco-scan-sim
+eco-signoff    The sign-off command on ``vp8_me_eco``, then eco-equiv, eco-scan-sim
+               and the pin and view checks
 ============== =====================================================================
 
 The sign-off configuration ``signoff/vp8_me_eco.toml`` reads the patched copy
 through ``designs/vp8_me_eco.json`` and compares the final layout with the
-routed base database.
+revision's routed release 1.1 layout.
 
 4. Cases
 ========
@@ -112,8 +116,9 @@ without the second seed of the resets run, plus eco_edges and eco_off.
 5. Layout ECO
 =============
 
-The revision is laid out as an ECO on the routed, filled base database
-(``build/final``), by ``flow/revision_eco.tcl``. Outline, pins, memories,
+The revision's release 1.1 layout is an ECO on the routed, filled base
+database (``build/final``), made by ``flow/revision_eco.tcl``. Release 1.2
+uses the same stage on both revisions (section 7). Outline, pins, memories,
 grid and clock tree stay. The steps are:
 
 1. ``scripts/eco_netlist.py`` gives the revision's synthesized netlist the
@@ -124,23 +129,25 @@ grid and clock tree stay. The steps are:
    has the base take on that netlist. Cells that still serve stay; the
    buffers and hold cells of the row address nets, which the clamp now
    drives, serve nothing and go.
-3. Each new register is moved onto the nearest ungated leaf of the clk tree
-   that has room under the fanout limit of 8, placed beside a register of
-   that leaf, and threaded into the scan chain in front of it. Its scan
+3. Each new register is moved onto the nearest ungated leaf of its clock's
+   tree that has room under the fanout limit of 8, placed beside a register
+   of that leaf, and threaded into the scan chain in front of it. Its scan
    enable and reset pins take the nearest net of their buffer trees with
-   room. The stage writes the new chain listing.
-4. New cells are legalised with every base cell locked, the changed nets
+   room, and a pin on a new net stays there for fanout repair. The stage
+   writes the new chain listing, without registers that the update removed.
+4. New cells are legalised with every base cell locked (a cell that keeps a
+   base name but not its master is new), the changed nets
    are routed, and timing is repaired on extracted wires with base cells
    locked and no hold padding of ends that already meet the margin.
 5. Fill, checks, the hand-off netlist, SPEF and reports follow, as for the
    base. ``changes.rpt`` lists every cell added, removed, moved or resized.
 
-The sign-off configuration ``signoff/vp8_me_eco.toml`` compares the result
-with the base database (``[frozen]``) and bounds the cells added and moved
-to 300.
+In release 1.1 the sign-off configuration ``signoff/vp8_me_eco.toml``
+compared the result with the base database (``[frozen]``) and bounded the
+cells added and moved to 300.
 
-6. Results
-==========
+6. Results of release 1.1
+=========================
 
 The following table gives the layout ECO on the base of run r08, as its
 stage report (``changes.rpt``, ``new_registers.rpt``) and the whole sign-off
@@ -169,3 +176,60 @@ among the decision unit's gated leaves. Each new flop is therefore placed on
 its leaf and its data wires carry the distance. That cost one setup path
 (``coarse_edges[3]``, -0.308 ns before repair), which the 40 setup buffers
 mended.
+
+7. Release 1.2
+==============
+
+Release 1.2 adds the reset crossing fix of design review S4, S5 and S6 to
+both revisions. The change is given in the specification (section 7.2) and
+the interface document (section 9), and ``reset_fix.patch`` holds it as the
+difference of ``rtl/`` from release 1.1. ``rtl/`` holds release 1.2, and the
+release 1.1 sources are ``rtl/`` with the patch taken out, which must match
+the checksums of ``release_1.1.md5``.
+
+Each revision of release 1.2 is a functional ECO on its own routed release
+1.1 layout, made by the stage of section 5: the base on ``build/final`` and
+the edge clamp revision on ``build/clamp/final``. Both 1.1 layouts still
+rebuild from the committed files, by the flow from synthesis for the base
+and by the release 1.1 ECO for the revision. ``make start-layout`` builds
+them and compares their DEFs with the checksums of release 1.1 in
+``release_1.1_layout.md5``. The sign-off configurations compare each 1.2
+layout with its 1.1 start (``[frozen]``) and bound the cells added and moved
+to 150. The following table lists the targets.
+
+============== =====================================================================
+Target         Function
+============== =====================================================================
+start-layout   Both release 1.1 layouts, checked against their checksums
+fix-layout     Layout ECO of the base in build/v1.2, with GDS, views and clock report
+eco-layout     Layout ECO of the edge clamp revision in build/clamp/v1.2
+fix-equiv      Equivalence of the base's routed netlist with rtl/
+fix-scan-sim   Shift through all eight chains of the base's routed netlist
+rdc-check      Reset-domain crossing check of both routed netlists
+============== =====================================================================
+
+Two cases were met that the release 1.1 ECO had not. Registers whose reset
+changed get another cell type suffix from synthesis, so
+``scripts/eco_netlist.py`` gives them their base names and the layout keeps
+them in place. A register that synthesis removes (``config_edge_clamp`` in
+the base) leaves its chain, and its successor takes its scan data.
+
+The following table gives the layout ECO of each revision in the layout run
+r16 (``changes.rpt`` and the stage log).
+
+=================================== ======================= =======================
+Figure                              Base                    Edge clamp revision
+=================================== ======================= =======================
+Cells added                         21                      20
+Cells moved or resized              1                       1
+Cells removed                       19                      13
+New registers                       4                       4
+Setup / hold slack after the stage  +1.202 / +0.068 ns      +1.147 / +0.068 ns
+=================================== ======================= =======================
+
+The cells added are the four registers, tie cells for the reset pins of the
+five flops whose reset was removed and of the three delay flops, the gates of
+the new transfer condition and three repair buffers. The moved cell is a gate
+whose name synthesis gave to the new reset multiplexer. The removed cells are
+the comparison of the held copy with the registers, and in the base the
+unread ``config_edge_clamp``.

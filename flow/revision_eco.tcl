@@ -1,5 +1,5 @@
 # ==============================================================================
-# revision_eco.tcl  Functional ECO of a revision on the routed base layout
+# revision_eco.tcl  Functional ECO of a revision on a routed layout
 # ==============================================================================
 #
 # The routed base layout takes on the revision's netlist. Outline, pins,
@@ -20,16 +20,22 @@
 #   6. Fill, checks, hand-off netlist and reports, as for the base.
 #
 # REVISION_DIR: the revision's build folder (target netlist in layout/).
+# START_DIR: folder of the routed layout that the ECO starts from, and
+# START_CHAINS: that layout's scan chain listing.
 
 source flow/common.tcl
 
 set revision_dir $env(REVISION_DIR)
+set start_dir    $env(START_DIR)
 set stage_dir    $revision_dir/final
 set reports      $stage_dir
 file mkdir $stage_dir
 
 set ::clock_tree_built 1
-load_stage final both
+read_corner_views
+read_db $start_dir/$design.odb
+read_constraints
+source $rc_settings
 set block [ord::get_db_block]
 
 set_dont_use $dont_use_cells
@@ -49,9 +55,14 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# A new cell of the update can take the name of a removed one, so a base
+# cell must also keep its master and place.
 proc set_base_status {status} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::base_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || ![dict exists $::base_cells $name]} continue
+    lassign [dict get $::base_cells $name] master location
+    if {$status eq "PLACED" || ($master eq [[$inst getMaster] getName] && $location eq [$inst getLocation])} {
       $inst setPlacementStatus $status
     }
   }
@@ -173,8 +184,8 @@ proc tree_nets {root} {
 
 # Moves a pin onto the net of the same buffer tree and polarity that has room
 # under the fanout limit and a load of the same pin name nearest to the cell.
-# A pin whose tree offers no such net, such as one on its own tie cell, stays
-# if its net is within the limit.
+# A pin whose tree offers no such net, such as one on its own tie cell or on
+# a new net, stays, and fanout repair buffers its net.
 proc attach_nearest {iterm} {
   set inst [$iterm getInst]
   set here [$inst getLocation]
@@ -198,10 +209,7 @@ proc attach_nearest {iterm} {
     }
   }
   if {$best eq ""} {
-    if {[llength [sinks_of $net]] <= $::cts_cluster_size} {
-      return "$pin stays on [$net getName]"
-    }
-    error "no net of the tree of [$root getName] with room for [$inst getName]/$pin"
+    return "$pin stays on [$net getName], [llength [sinks_of $net]] loads"
   }
   if {$best ne $net} {
     $iterm disconnect
@@ -227,7 +235,7 @@ proc distance {a b} {
 # Chain listing of the base: chain, position and name of each register
 set chain_of {}
 set chains {}
-set in [open $build_dir/scan_chains/chains.txt]
+set in [open $env(START_CHAINS)]
 foreach line [split [read $in] \n] {
   if {[string trim $line] eq ""} continue
   lassign [split [string trim $line]] chain position name
@@ -325,10 +333,12 @@ foreach name $new_registers {
 }
 close $changes
 
+# Registers that the netlist update removed leave their chains.
 set listing [open $stage_dir/chains.txt w]
 dict for {chain members} $chains {
   set position 0
   foreach name $members {
+    if {[$block findInst $name] eq "NULL"} continue
     puts $listing "$chain $position $name"
     incr position
   }
@@ -401,7 +411,8 @@ puts "revision_eco: $added cells added, $removed removed, $moved moved or resize
 # Views and timing on extracted wires
 # ------------------------------------------------------------------------------
 
-save_stage [file tail $revision_dir]/final
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
 write_verilog -remove_cells [concat $fill_cells] $stage_dir/$design.v
 write_sdc $stage_dir/$design.sdc
 

@@ -16,7 +16,9 @@ the script.
 
 Registers that the base layout lacks become scan twins with their scan data
 on their own output. The layout stage threads them into a chain once they
-are placed.
+are placed. A base register that the target lacks is left out of its chain,
+and one whose name differs only in the cell type suffix of synthesis keeps
+its base name.
 
 Usage:
   eco_netlist.py --target SYNTH.v --base FINAL.v --settings flow/settings.tcl
@@ -60,6 +62,10 @@ def scan_twins(settings):
         fail(f'no scan_twins list in {settings}')
     words = match.group(1).split()
     return dict(zip(words[0::2], words[1::2]))
+
+
+def register_stem(name):
+    return re.sub(r'\$_[A-Z0-9_]+_ ?$', '', name)
 
 
 def drivers_of(instances):
@@ -131,8 +137,21 @@ def main():
     if not chain_end:
         fail('no scan output driven in the base netlist')
 
-    # Target netlist
+    # Target netlist. A register whose name differs from a base register's
+    # only in the cell type suffix of synthesis (a reset added or removed)
+    # takes the base name, so that the layout keeps the cell and its place.
     text, target = parse(args.target)
+    target_names = {inst[1] for inst in target}
+    base_by_stem = {register_stem(name): name for name in flops}
+    renamed = 0
+    for inst in target:
+        name = inst[1]
+        if inst[0] not in twins or name in flops:
+            continue
+        base_name = base_by_stem.get(register_stem(name))
+        if base_name and base_name not in target_names:
+            inst[1] = base_name
+            renamed += 1
     target_by_name = {inst[1]: inst for inst in target}
     target_drivers = drivers_of(target)
     new_registers = []
@@ -148,6 +167,8 @@ def main():
         if name in flops:
             inst[0] = flops[name][0]
             source = predecessor[name]
+            while source in flops and source not in target_by_name:
+                source = predecessor[source]
             if source in ports:
                 conns['SCD'] = source
             elif source in target_by_name:
@@ -164,6 +185,8 @@ def main():
         master, name, pin = target_drivers[net]
         if not PASS_CELLS.match(master):
             fail(f'{net} is driven by {master} in the target, not by a buffer')
+        while source in flops and source not in target_by_name:
+            source = predecessor[source]
         if source not in target_by_name:
             fail(f'last register {source} of {net} is missing from the target')
         target_by_name[name][2]['A'] = target_by_name[source][2]['Q']
@@ -187,7 +210,9 @@ def main():
         out.write(header + ''.join(pieces))
     with open(args.new_registers, 'w') as out:
         out.write(''.join(f'{name}\n' for name in new_registers))
+    removed = [name for name in flops if name not in target_by_name]
     print(f'eco_netlist: {len(flops)} base registers, {len(new_registers)} new, '
+          f'{renamed} renamed to their base names, {len(removed)} removed from their chains, '
           f'{len(chain_end)} chain ends')
 
 

@@ -137,9 +137,9 @@ from   = ["u_sequencer.u_frame.busy", "u_sequencer.u_frame.cur_dropped", "u_sequ
 reason = "command and configuration toggles, their acknowledge and the status flags each enter a two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_sequencer.u_apb_reset.u_sync.second", "u_sequencer.u_core_reset.u_sync.second"]
-reason = "each domain's synchronized reset reaches the other domain only as the reset of its in-reset flag synchronizer"
+reason = "each domain's synchronized reset level enters a two-flop synchronizer without reset in the other domain, as its in-reset flag"
 
 [[crossing]]
 scheme = "reset"

@@ -8,38 +8,31 @@ design  = "designs/vp8_me_eco.json"
 [vars]
 build = "build"                    # another build folder: -D build=FOLDER
 
+# Release 1.2, laid out as a functional ECO on the revision's routed release
+# 1.1 layout
 [files]
-synth = "$build/clamp/synth/vp8_me.v"
-def   = "$build/clamp/final/vp8_me.def"
-gds   = "$build/clamp/final/vp8_me.gds"
+synth = "$build/clamp/v1.2/synth/vp8_me.v"
+def   = "$build/clamp/v1.2/final/vp8_me.def"
+gds   = "$build/clamp/v1.2/final/vp8_me.gds"
 
 # ------------------------------------------------------------------------------
-# Frozen base layout
+# Frozen release 1.1 layout
 # ------------------------------------------------------------------------------
 
-# Outline, pins, macros, grid and clock tree stay as routed in the base
-# revision. The top straps of the grid are held by layer, since signals share
-# Metal1 to Metal5 with the rails and the Metal5 straps.
+# Outline, pins, macros, grid and clock tree stay as routed in the revision's
+# release 1.1 layout, itself an ECO on the base's. The top straps of the grid
+# are held by layer, since signals share Metal1 to Metal5 with the rails and
+# the Metal5 straps.
 [frozen]
-start  = "$build/final/vp8_me.def"
+start  = "$build/clamp/final/vp8_me.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-# The buffers and hold cells named below drove the window banks' and the
-# coarse memory's row address pins, which the clamp now drives: the layout's
-# netlist update takes them out as serving no load (the ECO stage lists them
-# in build/clamp/final/changes.rpt).
-except = ["u_window.coarse_edges*", "u_window.search_edges*",
-          "u_sequencer.u_receiver.edge_clamp*", "u_sequencer.u_frame.mb_edge_clamp*",
-          "hold16187", "hold16190", "hold16420", "hold16654", "hold16862", "hold16870",
-          "hold17033", "load_slew13387", "load_slew13553", "load_slew13604", "load_slew13606",
-          "load_slew13607", "load_slew13665", "rebuffer11698", "rebuffer11699", "rebuffer11700",
-          "rebuffer11701", "rebuffer12307", "rebuffer12308", "rebuffer12309", "rebuffer12311",
-          "rebuffer12312", "rebuffer12313", "rebuffer12314", "rebuffer12315", "rebuffer12908",
-          "rebuffer12909", "rebuffer14894", "rebuffer14895", "rebuffer14896", "rebuffer14948",
-          "rebuffer15774", "rebuffer15775", "rebuffer15776", "rebuffer15789", "rebuffer6385",
-          "rebuffer6387", "rebuffer6392", "rebuffer6395", "rebuffer6399", "rebuffer6405",
-          "rebuffer6406", "rebuffer6408", "rebuffer6413"]
-reason = "the clamp limit flops and the clk copies of EDGE_CLAMP, which the base synthesis drops unread, are new sinks on existing clock leaves; the 44 buffers and hold cells listed drove the row address pins that the clamp now drives, and are removed"
+except = ["u_sequencer.u_registers.hold_reset*", "u_sequencer.u_registers.config_pending*",
+          "u_sequencer._1755_", "u_sequencer._1358_", "u_sequencer._1359_", "u_sequencer._1360_",
+          "u_sequencer._1361_", "u_sequencer._1362_", "u_sequencer._1363_", "u_sequencer._1364_",
+          "u_sequencer._1365_", "u_sequencer._1366_", "u_sequencer._1367_", "u_sequencer._1368_",
+          "u_sequencer._1369_", "u_sequencer._1749_"]
+reason = "the four new pclk registers of the held configuration reset and the transfer request are new sinks on existing pclk leaves; the other cells listed are the gates of the old transfer condition that the netlist update removes, and one whose name synthesis gave to the new reset multiplexer (the ECO stage lists them in build/clamp/v1.2/final/changes.rpt)"
 
 # ------------------------------------------------------------------------------
 # Targets of the revision
@@ -48,7 +41,7 @@ reason = "the clamp limit flops and the clk copies of EDGE_CLAMP, which the base
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_moved"
-max    = 300
+max    = 150
 
 # ------------------------------------------------------------------------------
 # Crossings of the revision

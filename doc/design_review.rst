@@ -8,8 +8,9 @@ Warta-ME motion estimation engine: design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by reviewers who took no part in it. Each finding gives a failing
 case worked through the plan. A second set of cases (S1 to S3) came from a
-later reading of the plan and the requirements, and S4 and S5 from a
-reading of the RTL against the interface document before release 1.0. No
+later reading of the plan and the requirements, S4 and S5 from a reading of
+the RTL against the interface document before release 1.0, and S6, the
+mirror of S4, from the reset-domain crossing rule written for release 1.2. No
 requirement was eased for any finding. The column *Covered by* names the
 testbench run (section 3 of the testbench notes) or the layout run
 (``runs/``) that shows the fix.
@@ -70,12 +71,22 @@ S3   A second START decided 60 ns after the first     medium   A start-pending b
      still sees BUSY low and reaches a busy core               accepted START and cleared when BUSY returns or the    back at random clock phase)
                                                                core is reset, and BUSY as read covers it
                                                                (interface 8.2, 8.3)
-S4   presetn falls within the setup time of the clk   medium   None in releases 1.0 and 1.1, whose RTL is frozen.    no run; simulation cannot show a
-     edge at which the core takes a START or a                 The interface forbids presetn in the 12-cycle         setup-window event, so it is listed
-     configuration change, and part of the core takes          window after such a transfer (interface 9). A later   open
-     it, since the APB-alive flag clears at once and           revision should assert the flag through its
-     gates the one-cycle terms                                 synchronizer
-S5   After presetn alone, a write of the reset value  low      None in releases 1.0 and 1.1. The interface states    run resets (step 10: the core keeps
-     of LAMBDA or CONTROL does not reach the core,             the behaviour (interface 9), and a core reset or a    lambda through presetn); the write
-     which keeps its earlier configuration                     write of another value brings the core back in step   of the reset value: no run
+S4   presetn falls within the setup time of the clk   medium   Fixed in release 1.2. The APB reset reaches clk only  runs ``resets`` (steps 13 to 16: a
+     edge at which the core takes a START or a                 as data into a two-flop synchronizer, and the held    presetn fall swept over every clk
+     configuration change, and part of the core takes          configuration is reset only once the core's flag is   cycle of a START and of a
+     it, since the APB-alive flag clears at once and           set, so every transfer is taken whole or not at all   configuration write, alone and with
+     gates the one-cycle terms                                 (specification 7.1, interface 9)                      rst_n); reset-domain crossing check
+                                                                                                                     (fails on release 1.1 at these
+                                                                                                                     paths, passes on 1.2). The setup
+                                                                                                                     window itself has no simulation
+S5   After presetn alone, a write of the reset value  low      Fixed in release 1.2. Any write to LAMBDA or CONTROL  runs ``apb_rules`` and
+     of LAMBDA or CONTROL does not reach the core,             sends both registers to the core (interface 8.3, 9)   ``interface_rules`` (step 12: the
+     which keeps its earlier configuration                                                                           reset value written after presetn
+                                                                                                                     alone reaches the core; fails on
+                                                                                                                     release 1.1)
+S6   rst_n falls within the setup time of the pclk    medium   Fixed in release 1.2, as S4: the core reset reaches   reset-domain crossing check (fails
+     edge at which the APB side accepts a START or             pclk only as data into a two-flop synchronizer, so    on release 1.1 at these paths,
+     loads the held configuration, and part of it              CORE_RESET sets at the third pclk edge after the      passes on 1.2); runs ``apb_rules``
+     takes it, since the core-alive flag clears at             fall (interface 9)                                    and ``interface_rules`` (step 9:
+     once                                                                                                            CORE_RESET around rst_n)
 ==== ================================================ ======== ===================================================== ====================================

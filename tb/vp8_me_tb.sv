@@ -458,9 +458,10 @@ module vp8_me_tb;
   longint start_edge = 0;
   int     starts_accepted = 0;
 
-  longint mb_first   [MB_DEPTH];
-  longint strip_last [STRIP_DEPTH];
-  bit     mb_compare [MB_DEPTH];
+  longint  mb_first      [MB_DEPTH];
+  realtime mb_first_time [MB_DEPTH];
+  longint  strip_last    [STRIP_DEPTH];
+  bit      mb_compare    [MB_DEPTH];
 
   task automatic command_start(input bit accept_expected, input string what, input bit hold = 0);
     logic [31:0] rdata;
@@ -667,6 +668,7 @@ module vp8_me_tb;
       cur_data  = cur_mem[m * MB_BEATS];
       first = clk_edges + 1;
       mb_first[m] = first;
+      mb_first_time[m] = $realtime + clk_period / 2.0;
       monitor_push(m, first);
 
       // Short macroblocks keep clear of the last cycle when a late beat follows
@@ -2333,12 +2335,40 @@ module vp8_me_tb;
     expect_choice = EXPECT_CASE;
   endtask
 
-  // LAMBDA switched between the case and the twin value at several distances before each macroblock
-  // starts. Each macroblock must match one lambda whole.
+  // First beat of a macroblock against the end of its LAMBDA write's ready cycle, in ns. The setup
+  // phase is driven 50 ns before that end, and the write reaches the core within 240 ns after it.
+  function automatic realtime start_offset(input int slot);
+    realtime fraction;
+    fraction = random_below(1000) / 1000.0;
+    case (slot)
+      1:       return -40.0 + 20.0 * fraction;
+      2:       return -20.0 + 20.0 * fraction;
+      3:       return 30.0 * fraction;
+      4:       return 30.0 + 30.0 * fraction;
+      5:       return 250.0 + 50.0 * fraction;
+      6:       return 60.0 + 60.0 * fraction;
+      default: return 120.0 + 110.0 * fraction;
+    endcase
+  endfunction
+
+  // LAMBDA switched between the case and the twin value before each macroblock, which starts before
+  // the transfer, within the 12 pclk cycles that follow it, or after them
   task automatic config_against_starts();
-    int          distance;
-    int          took_new;
     logic [31:0] value;
+    int          written    [MB_DEPTH];
+    realtime     setup_edge [MB_DEPTH];
+    realtime     offset;
+    realtime     target;
+    realtime     since_end;
+    int          settled;
+    int          taken;
+    int          before_old;
+    int          within_old;
+    int          within_new;
+    int          after_new;
+    int          before_count;
+    int          within_count;
+    int          after_count;
     configure_frame();
     repeat (14) @(posedge pclk);
     expect_choice = EXPECT_EITHER;
@@ -2353,16 +2383,39 @@ module vp8_me_tb;
                  && (m == 0 || clk_edges + 1 >= mb_first[m - 1] + II)))
           @(negedge clk);
 
-        // The first beat comes 1 to 41 clk cycles after the last write's ready cycle ends. CONTROL
-        // keeps its value, because EDGE_CLAMP changes results in the edge clamp revision.
+        // CONTROL keeps its value, because EDGE_CLAMP changes results in the edge clamp revision
         value = 32'(m % 2 == 0 ? other_lambda : lambda);
         if (planted("config_mix"))
           value = 32'(lambda | other_lambda);
-        apb_write(ADDR_LAMBDA, value);
+        written[m] = int'(value);
+
+        // Macroblock first, then the write up to 30 ns after its sampling edge
+        if (m % 8 == 0) begin
+          cur_not_before = clk_edges + 2;
+          while (mb_first[m] < 0 || clk_edges < mb_first[m])
+            @(negedge clk);
+          #(30.0 * random_below(1000) / 1000.0);
+          apb_write(ADDR_LAMBDA, value);
+        end
+
+        // Write first, and the first beat at the first clk edge past the planned offset
+        else begin
+          offset = start_offset(m % 8);
+          fork
+            apb_write(ADDR_LAMBDA, value);
+            begin
+              @(posedge apb_psel);
+              target = $realtime + 2.5 * PCLK_PERIOD + offset;
+              @(negedge clk);
+              while ($realtime + 1.5 * clk_period < target)
+                @(negedge clk);
+              cur_not_before = clk_edges + 2;
+            end
+          join
+        end
+        setup_edge[m] = apb_setup_edge;
         if (m % 4 == 3)
           apb_write(ADDR_CONTROL, 32'(edge_clamp * 256));
-        distance = 5 * m * 8 / mb_count + random_below(5);
-        cur_not_before = clk_edges + distance;
         while (mb_first[m] < 0)
           @(negedge clk);
         cur_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -2373,13 +2426,55 @@ module vp8_me_tb;
     check_frame_end(1'b1);
     expect_choice = EXPECT_CASE;
 
-    // Even macroblocks were preceded by a write of the twin value, odd ones by the case value
-    took_new = 0;
-    for (int m = 0; m < mb_count; m++)
-      if (mb_case_match[m] == (m % 2 == 1))
-        took_new++;
-    $display("writes against macroblock starts: %0d macroblocks took lambda %0d, %0d took lambda %0d, %0d took the value just written",
-             took_case, lambda, took_twin, other_lambda, took_new);
+    // Each start judged by the edges of its own write, and the write before must have settled
+    before_old   = 0;
+    within_old   = 0;
+    within_new   = 0;
+    after_new    = 0;
+    before_count = 0;
+    within_count = 0;
+    after_count  = 0;
+    for (int m = 0; m < mb_count; m++) begin
+      settled   = m == 0 ? lambda : written[m - 1];
+      taken     = mb_case_match[m] ? lambda : mb_twin_match[m] ? other_lambda : -1;
+      since_end = mb_first_time[m] - (setup_edge[m] + 2.0 * PCLK_PERIOD);
+      $display("macroblock %0d: first beat %0.1f ns from the ready cycle end, took %s, lambda %0d before the write and %0d after",
+               m, since_end, taken < 0 ? "neither lambda" : $sformatf("lambda %0d", taken), settled, written[m]);
+      if (m > 0 && mb_first_time[m] <= setup_edge[m - 1] + 14.0 * PCLK_PERIOD)
+        fail($sformatf("macroblock %0d started within 12 pclk cycles of the previous write", m));
+      if (since_end < -2.5 * PCLK_PERIOD) begin
+        before_count++;
+        if (taken == settled)
+          before_old++;
+        else
+          fail($sformatf("macroblock %0d started %0.1f ns before the LAMBDA transfer and took lambda %0d, not %0d",
+                         m, -2.5 * PCLK_PERIOD - since_end, taken, settled));
+      end
+      else if (since_end > 12.0 * PCLK_PERIOD) begin
+        after_count++;
+        if (taken == written[m])
+          after_new++;
+        else
+          fail($sformatf("macroblock %0d started %0.1f ns after the LAMBDA write and took lambda %0d, not %0d",
+                         m, since_end, taken, written[m]));
+      end
+      else begin
+        within_count++;
+        if (taken == settled)
+          within_old++;
+        else if (taken == written[m])
+          within_new++;
+      end
+    end
+    $display("writes against macroblock starts: %0d before the transfer took the old lambda, %0d within 12 pclk cycles took the old and %0d the new, %0d after them took the new",
+             before_old, within_old, within_new, after_new);
+    if (before_count == 0 || within_count == 0 || after_count == 0)
+      fail($sformatf("starts against writes: %0d before, %0d within 12 pclk cycles, %0d after, one of each needed",
+                     before_count, within_count, after_count));
+    if (before_old + within_old == 0 || within_new + after_new == 0)
+      fail($sformatf("starts against writes: %0d macroblocks took the old lambda and %0d the new, one of each needed",
+                     before_old + within_old, within_new + after_new));
+
     apb_write(ADDR_LAMBDA, 32'(lambda));
     apb_write(ADDR_CONTROL, 32'(edge_clamp * 256));
     repeat (12) @(posedge pclk);

@@ -353,7 +353,8 @@ Section 9 gives the exceptions around a reset.
 
 ``clk`` and ``pclk`` are asynchronous. Each reset is asserted asynchronously
 and released through a two-flop synchronizer of its own domain. In scan mode
-``scan_mode`` bypasses the synchronizers.
+``scan_mode`` bypasses these reset synchronizers. Each domain's flag of the
+other domain's reset keeps its synchronizer in scan mode too.
 
 Each reset must be held low for at least 160 ns (eight pclk cycles, 22 clk
 cycles). The following table gives what each reset does.

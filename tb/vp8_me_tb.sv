@@ -1412,6 +1412,7 @@ module vp8_me_tb;
 
   // Both reset synchronizers bypassed in scan mode, with scan_en low
   task automatic scan_mode_resets();
+    realtime fall;
     scan_mode = 1'b1;
     repeat (4) @(posedge pclk);
 
@@ -1425,10 +1426,22 @@ module vp8_me_tb;
     check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, "first access after presetn in scan mode");
     check_reset_values("after presetn in scan mode");
 
-    // Beats in the first clk cycle after rst_n rises reach a core that is already out of reset
+    // Flags set ahead of the core reset
+    single_beats();
+    repeat (6) @(posedge pclk);
+    check_status(REF_DROPPED | CUR_DROPPED, STATUS_ALL, "after beats without a frame in scan mode");
+
+    // Core held in reset through the bypass
     random_delay();
     core_reset_assert();
-    #(RESET_NS);
+    fall = $realtime;
+    single_beats();
+    repeat (4) @(posedge pclk);
+    check_status(CORE_RESET, STATUS_ALL, "while rst_n is held in scan mode");
+    command_start(1'b0, "while rst_n is held in scan mode");
+    wait_after(fall, RESET_NS);
+
+    // Beats in the first clk cycle after rst_n rises reach a core that is already out of reset
     rst_n = 1'b1;
     beats_after_core_reset();
     repeat (6) @(posedge pclk);

@@ -112,3 +112,15 @@ to 0.546 ns.
 DRC, LVS, power, IR drop, corners, parasitics, SDC and exceptions were not
 run on this build, nor the revision's function checks. The release run r17
 runs every group on both revisions.
+
+5. Checks after the run
+=======================
+
+Two more checks ran on this build after the groups above:
+
+- The mutants group at commit d6fd93e, after the scan mode step of the
+  resets run was extended for survivor 29: 30 of 30 caught in the "all"
+  draw (one more proved equivalent) and 16 of 20 in the control draw, the
+  survivors being 93, 94, 102 and 106 as in release 1.1.
+- ``make antenna-strict`` on both release 1.2 GDS files: 0 markers in 31
+  rules on each, in 46 minutes for the two on one core each.

@@ -12,7 +12,9 @@ laid out release 1.2 as an ECO on each, and ran the sign-off command with
 its release bars and the project's own checks on the base and then on the
 edge clamp revision. It took 83 minutes. Both revisions ended
 SIGNOFF PASS, with the lock compared (``lock`` passed), and every own check
-passed. ``r17_signoff_summary.txt`` holds the excerpt.
+passed. ``r17_signoff_summary.txt`` holds the excerpt. The landing checks
+(``bash .ci/run``) passed at the same commit in another fresh clone with an
+empty home folder, in 21 minutes.
 
 The release 1.1 DEFs that the ECO started from equal those of r11 to r13
 (``make start-layout``: MD5 ``c5b0fd34`` and ``b0e4db7c``), and the release

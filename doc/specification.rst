@@ -574,6 +574,11 @@ toggles from the other domain pass two more flops, so that the flag is set
 before a toggle changed by that reset arrives. While the flag is set, the
 receiver ignores the toggle and lets its last-seen copy follow it.
 
+Each reset must be held low for at least 160 ns, eight pclk or 22 clk
+cycles (interface document, section 9, which gives what each reset does).
+The delayed reset of the held configuration below needs three pclk cycles
+of it, and the in-reset flags two or three cycles of the other clock.
+
 No register is reset by the other domain's reset. The in-reset flag
 synchronizers have no reset at all, so each flag changes only at an edge of
 its own clock and follows the other reset through both resets. The pclk

@@ -10,7 +10,9 @@ alone, by reviewers who took no part in it. Each finding gives a failing
 case worked through the plan. A second set of cases (S1 to S3) came from a
 later reading of the plan and the requirements, S4 and S5 from a reading of
 the RTL against the interface document before release 1.0, and S6, the
-mirror of S4, from the reset-domain crossing rule written for release 1.2. No
+mirror of S4, from the reset-domain crossing rule written for release 1.2,
+and S7 to S9 from a simulation of the APB register file and the command
+receiver alone at the real clock periods after release 1.2. No
 requirement was eased for any finding. The column *Covered by* names the
 testbench run (section 3 of the testbench notes) or the layout run
 (``runs/``) that shows the fix.
@@ -89,4 +91,15 @@ S6   rst_n falls within the setup time of the pclk    medium   Fixed in release 
      loads the held configuration, and part of it              CORE_RESET sets at the third pclk edge after the      passes on 1.2); runs ``apb_rules``
      takes it, since the core-alive flag clears at             fall (interface 9)                                    and ``interface_rules`` (step 9:
      once                                                                                                            CORE_RESET around rst_n)
+S7   A LAMBDA or CONTROL write whose setup phase is   medium   Open in release 1.2, a regression against release     --
+     sampled at the first or second pclk edge after            1.1.
+     the APB reset rises is lost: the pending flag is
+     still held by the held copy's delayed reset, so
+     the core keeps its earlier lambda
+S8   A transfer held over a presetn pulse takes       medium   Open in release 1.2.                                  --
+     effect: a held START starts a frame with the
+     reset geometry, which the software never wrote
+S9   A write made while the core is in reset is sent  low      Open in release 1.2 (documentation).                  --
+     up to 12 pclk cycles after rst_n rises, but the
+     outcome table counts from its ready cycle only
 ==== ================================================ ======== ===================================================== ====================================

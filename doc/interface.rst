@@ -369,21 +369,48 @@ rst_n alone         The core stops. A frame in progress, or one whose START has 
                     is refused while CORE_RESET is set. On leaving reset the core takes
                     the held configuration again, and no START is created.
 presetn alone       The APB registers return to their reset values, and a transfer in
-                    progress is abandoned. The core keeps its configuration and any frame
-                    in progress continues to its end. STATUS keeps BUSY and the flags.
-                    A START or configuration change on its way reaches the core whole
-                    or not at all, as the table below gives. The first write to
-                    LAMBDA or CONTROL after the reset sends both registers to the core.
+                    progress is abandoned: it has no effect, and if its access phase is
+                    held, it is answered with PSLVERR. The core keeps its configuration
+                    and any frame in progress continues to its end. STATUS keeps BUSY
+                    and the flags. A START or configuration change on its way reaches
+                    the core whole or not at all, as the table below gives. The first
+                    write to LAMBDA or CONTROL after the reset sends both registers to
+                    the core.
 both                Every register returns to its reset value, and the core takes the
                     reset values of LAMBDA and CONTROL.
 =================== ===================================================================
 
 The APB logic leaves reset at the second pclk edge after ``presetn`` rises,
 or at the third where ``presetn`` rises within the recovery time of an edge.
-No transfer is answered before then. A transfer whose setup phase was sampled
-at or before that edge, and whose access phase is still held, has
-``apb_pready`` high in the cycle that ends at the third edge after it, so it
-can take up to three wait states.
+No transfer is answered before then, and a transfer in progress when
+``presetn`` falls is abandoned. A transfer is carried out only if its setup
+phase is sampled after the APB logic leaves reset. A transfer held over the
+reset, whose setup phase was sampled before ``presetn`` fell or while the APB
+logic was in reset and whose access phase is still held when it leaves
+reset, has no effect: it reads 0, writes nothing, and is answered once with
+PSLVERR, with ``apb_pready`` high in the cycle that ends at the third edge
+after the APB logic leaves reset, so it can take up to three wait states. A
+held START therefore never reaches the core.
+
+The first write to LAMBDA or CONTROL after ``presetn`` rises, of any value,
+is sent to the core as section 8.3 gives, whichever pclk edge after the APB
+logic leaves reset samples its setup phase, the first included. The held
+configuration leaves its own reset at the third pclk edge after the APB
+logic does, so the transfer to the core starts as the following table gives.
+The edges are counted from the one at which the APB logic leaves reset.
+
+=================================== =================================================
+Setup phase of the write sampled at Transfer to the core starts
+=================================== =================================================
+The first edge                      At the fourth edge, one cycle after the end of
+                                    the write's ``apb_pready`` cycle
+The second edge or later            At the end of the write's ``apb_pready`` cycle,
+                                    or once the previous transfer is acknowledged
+=================================== =================================================
+
+In every case the core has taken the values of both registers within 12 pclk
+cycles after the end of the write's ``apb_pready`` cycle, or after ``rst_n``
+rises if that is later.
 
 A START whose setup phase is sampled at the first or second pclk edge after
 ``rst_n`` rises is refused with PSLVERR, and one whose setup phase begins five
@@ -414,8 +441,10 @@ never starts with part of its geometry, and the core never takes part of a
 change. The following table gives the outcome of a ``presetn`` fall, alone
 or with ``rst_n``, at each point of a START and of a LAMBDA or CONTROL write.
 A START's point is counted from the pclk edge at which its ``apb_pready``
-cycle begins, and a write's from the edge at which its ``apb_pready`` cycle
-ends.
+cycle begins. A write's point is counted from the later of the edge at which
+its ``apb_pready`` cycle ends and the rise of ``rst_n``, which is later for a
+write made while the core is in reset (see above). A transfer held over an
+earlier ``presetn`` has no point: it has no effect.
 
 ======================================== ===================================================
 ``presetn`` falls                        Outcome
@@ -438,7 +467,7 @@ CONTROL. After ``presetn`` alone a frame that has started runs to its end,
 STATUS keeps BUSY and the flags, and the core keeps the configuration that
 it had, while LAMBDA and CONTROL read their reset values. The first write to
 LAMBDA or CONTROL after ``presetn`` rises, of any value, the reset value
-included, sends both registers to the core as section 8.3 gives, and the
-core and the registers then agree again. A later ``rst_n`` also ends the
+included, sends both registers to the core as section 8.3 and the table above
+give, and the core and the registers then agree again. A later ``rst_n`` also ends the
 difference, because the core then takes the held configuration, which
 ``presetn`` has returned to the reset values.

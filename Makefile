@@ -5,9 +5,10 @@
 DESIGN      := vp8_me
 BUILD       ?= build
 
-# rtl/ holds release 1.2. The layout flow from synthesis to the final layout
-# builds release 1.1, the start of the 1.2 layout ECO, from a copy of rtl/
-# with the reset crossing fix taken out (section 1.2 ECO below).
+# rtl/ holds release 1.3. The layout flow from synthesis to the final layout
+# builds release 1.1 from a copy of rtl/ with the fixes of releases 1.3 and
+# 1.2 taken out. Release 1.2 is a layout ECO on it, and release 1.3 an ECO on
+# release 1.2 (sections Release 1.2 ECO and Release 1.3 ECO below).
 DESIGN_JSON ?= designs/vp8_me_1.1.json
 
 include tools/tools.mk
@@ -97,26 +98,43 @@ equiv-synth: $(BUILD)/synth/$(DESIGN).v
 	$(call equivalence,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equiv_synth)
 
 # ------------------------------------------------------------------------------
-# Release 1.1 sources
+# Earlier releases' sources
 # ------------------------------------------------------------------------------
 
-# Release 1.1 is rtl/ with eco/reset_fix.patch taken out. The copy must match
-# the release's checksums, and a file is replaced only when its content
-# changes, so that the layout built from it stays current.
+# A copy of RTL folder $(2) in folder $(1)/rtl with patch $(3) applied by
+# patch options $(4), checked against checksum list $(5) where one is given.
+# A file is replaced only when its content changes, so that a layout built
+# from the copy stays current.
+define patched_rtl
+	rm -rf $(1)/copy && mkdir -p $(1)/copy/rtl $(1)/rtl
+	cp $(2)/*.v $(1)/copy/rtl/
+	patch $(4) -p1 -s -d $(1)/copy < $(3)
+	$(if $(5),cd $(1)/copy && md5sum --quiet -c $(CURDIR)/$(5))
+	for file in $(1)/copy/rtl/*.v; do \
+	  cmp -s $$file $(1)/rtl/$$(basename $$file) || cp $$file $(1)/rtl/; \
+	done
+	touch $(1)/rtl/.patched
+endef
+
+RTL_NAMES := $(notdir $(wildcard rtl/*.v))
+
+# Release 1.2 is rtl/ with eco/crossing_fix.patch taken out, and release 1.1
+# is release 1.2 with eco/reset_fix.patch taken out. Each copy must match
+# its release's checksums.
+V12_RTL     := $(BUILD)/v1.2/rtl
+V12_FILES   := $(addprefix $(V12_RTL)/,$(RTL_NAMES))
 START_RTL   := $(BUILD)/v1.1/rtl
-START_FILES := $(addprefix $(START_RTL)/,$(notdir $(wildcard rtl/*.v)))
+START_FILES := $(addprefix $(START_RTL)/,$(RTL_NAMES))
+
+$(V12_FILES): $(V12_RTL)/.patched ;
+
+$(V12_RTL)/.patched: $(wildcard rtl/*.v) eco/crossing_fix.patch eco/release_1.2.md5
+	$(call patched_rtl,$(BUILD)/v1.2,rtl,eco/crossing_fix.patch,-R,eco/release_1.2.md5)
 
 $(START_FILES): $(START_RTL)/.patched ;
 
-$(START_RTL)/.patched: $(wildcard rtl/*.v) eco/reset_fix.patch eco/release_1.1.md5
-	rm -rf $(BUILD)/v1.1/copy && mkdir -p $(BUILD)/v1.1/copy $(START_RTL)
-	cp -r rtl $(BUILD)/v1.1/copy/rtl
-	patch -R -p1 -s -d $(BUILD)/v1.1/copy < eco/reset_fix.patch
-	cd $(BUILD)/v1.1/copy && md5sum --quiet -c $(CURDIR)/eco/release_1.1.md5
-	for file in $(BUILD)/v1.1/copy/rtl/*.v; do \
-	  cmp -s $$file $(START_RTL)/$$(basename $$file) || cp $$file $(START_RTL)/; \
-	done
-	touch $@
+$(START_RTL)/.patched: $(V12_FILES) eco/reset_fix.patch eco/release_1.1.md5
+	$(call patched_rtl,$(BUILD)/v1.1,$(V12_RTL),eco/reset_fix.patch,-R,eco/release_1.1.md5)
 
 # ------------------------------------------------------------------------------
 # Layout ECO
@@ -183,38 +201,59 @@ ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
 .PHONY: eco-rtl eco-bench eco-synth eco-layout eco-equiv eco-scan-sim eco-signoff fix-layout fix-equiv \
         fix-scan-sim start-layout check-start-rtl
 
-$(ECO_BUILD)/rtl/me_window.v: $(START_RTL)/.patched eco/edge_clamp.patch
-	rm -rf $(ECO_BUILD)/rtl
-	mkdir -p $(ECO_BUILD)
-	cp -r $(START_RTL) $(ECO_BUILD)/rtl
-	patch -p1 -s -d $(ECO_BUILD) < eco/edge_clamp.patch
+# Each revision's RTL is its release's base RTL with the clamp patch.
+ECO_FILES := $(addprefix $(ECO_BUILD)/rtl/,$(RTL_NAMES))
 
-$(eval $(call eco_layout,$(ECO_BUILD),designs/vp8_me_eco_1.1.json,$(ECO_BUILD)/rtl/me_window.v,$(BUILD)/final,$(BUILD)/scan_chains/chains.txt))
+$(ECO_FILES): $(ECO_BUILD)/rtl/.patched ;
+
+$(ECO_BUILD)/rtl/.patched: $(START_FILES) eco/edge_clamp.patch
+	$(call patched_rtl,$(ECO_BUILD),$(START_RTL),eco/edge_clamp.patch)
+
+$(eval $(call eco_layout,$(ECO_BUILD),designs/vp8_me_eco_1.1.json,$(ECO_FILES),$(BUILD)/final,$(BUILD)/scan_chains/chains.txt))
 
 # ------------------------------------------------------------------------------
 # Release 1.2 ECO
 # ------------------------------------------------------------------------------
 
 # Release 1.2 adds the reset crossing fix (eco/README.rst) to both revisions,
-# each as a functional ECO on its routed release 1.1 layout.
-FIX_BUILD       := $(BUILD)/v1.2
-CLAMP_FIX_BUILD := $(ECO_BUILD)/v1.2
+# each as a functional ECO on its routed release 1.1 layout. Both layouts are
+# the start of release 1.3 and must equal the release's by checksum.
+V12_BUILD       := $(BUILD)/v1.2
+CLAMP_V12_BUILD := $(ECO_BUILD)/v1.2
+CLAMP_V12_FILES := $(addprefix $(CLAMP_V12_BUILD)/rtl/,$(RTL_NAMES))
+
+$(CLAMP_V12_FILES): $(CLAMP_V12_BUILD)/rtl/.patched ;
+
+$(CLAMP_V12_BUILD)/rtl/.patched: $(V12_FILES) eco/edge_clamp.patch
+	$(call patched_rtl,$(CLAMP_V12_BUILD),$(V12_RTL),eco/edge_clamp.patch)
+
+$(eval $(call eco_layout,$(V12_BUILD),designs/vp8_me_1.2.json,$(V12_FILES),$(BUILD)/final,$(BUILD)/scan_chains/chains.txt))
+$(eval $(call eco_layout,$(CLAMP_V12_BUILD),designs/vp8_me_eco_1.2.json,$(CLAMP_V12_FILES),$(ECO_BUILD)/final,$(ECO_BUILD)/final/chains.txt))
+
+# ------------------------------------------------------------------------------
+# Release 1.3 ECO
+# ------------------------------------------------------------------------------
+
+# Release 1.3 adds the configuration crossing fix (eco/README.rst) to both
+# revisions, each as a functional ECO on its routed release 1.2 layout.
+FIX_BUILD       := $(BUILD)/v1.3
+CLAMP_FIX_BUILD := $(ECO_BUILD)/v1.3
 FIX_FINAL       := $(FIX_BUILD)/final/$(DESIGN)
 CLAMP_FIX_FINAL := $(CLAMP_FIX_BUILD)/final/$(DESIGN)
+CLAMP_FIX_FILES := $(addprefix $(CLAMP_FIX_BUILD)/rtl/,$(RTL_NAMES))
 ECO_DESIGN      := designs/vp8_me_eco.json
 
-$(CLAMP_FIX_BUILD)/rtl/me_window.v: $(wildcard rtl/*.v) eco/edge_clamp.patch
-	rm -rf $(CLAMP_FIX_BUILD)/rtl
-	mkdir -p $(CLAMP_FIX_BUILD)
-	cp -r rtl $(CLAMP_FIX_BUILD)/rtl
-	patch -p1 -s -d $(CLAMP_FIX_BUILD) < eco/edge_clamp.patch
+$(CLAMP_FIX_FILES): $(CLAMP_FIX_BUILD)/rtl/.patched ;
 
-$(eval $(call eco_layout,$(FIX_BUILD),design.json,$(wildcard rtl/*.v),$(BUILD)/final,$(BUILD)/scan_chains/chains.txt))
-$(eval $(call eco_layout,$(CLAMP_FIX_BUILD),$(ECO_DESIGN),$(CLAMP_FIX_BUILD)/rtl/me_window.v,$(ECO_BUILD)/final,$(ECO_BUILD)/final/chains.txt))
+$(CLAMP_FIX_BUILD)/rtl/.patched: $(wildcard rtl/*.v) eco/edge_clamp.patch
+	$(call patched_rtl,$(CLAMP_FIX_BUILD),rtl,eco/edge_clamp.patch)
 
-eco-rtl: $(CLAMP_FIX_BUILD)/rtl/me_window.v
+$(eval $(call eco_layout,$(FIX_BUILD),design.json,$(wildcard rtl/*.v),$(V12_BUILD)/final,$(V12_BUILD)/final/chains.txt))
+$(eval $(call eco_layout,$(CLAMP_FIX_BUILD),$(ECO_DESIGN),$(CLAMP_FIX_FILES),$(CLAMP_V12_BUILD)/final,$(CLAMP_V12_BUILD)/final/chains.txt))
 
-# The revision's bench runs on its release 1.2 RTL
+eco-rtl: $(CLAMP_FIX_FILES)
+
+# The revision's bench runs on its release 1.3 RTL
 eco-bench: eco-rtl
 	$(call simulate,$(CLAMP_FIX_BUILD)/rtl,$(CLAMP_FIX_BUILD)/bench,ECO_RUNS)
 
@@ -226,13 +265,16 @@ eco-layout: $(call eco_handoff,$(CLAMP_FIX_BUILD))
 fix-layout: $(call eco_handoff,$(FIX_BUILD)) $(FIX_FINAL).png
 	python3 scripts/clock_table.py $(FIX_BUILD)/clocks --out $(FIX_BUILD)/clocks/clock_table.txt
 
-# The release 1.1 layouts that the ECO starts from must equal the release's
-# by checksum, and so must their sources.
-start-layout: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/final/$(DESIGN).odb
+# The release 1.1 and 1.2 layouts that the ECOs start from must equal the
+# releases' by checksum, and so must their sources.
+start-layout: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/final/$(DESIGN).odb $(V12_BUILD)/final/$(DESIGN).odb \
+              $(CLAMP_V12_BUILD)/final/$(DESIGN).odb
 	cd $(BUILD) && md5sum -c $(CURDIR)/eco/release_1.1_layout.md5
+	cd $(BUILD) && md5sum -c $(CURDIR)/eco/release_1.2_layout.md5
 
 check-start-rtl: $(START_RTL)/.patched
-	cd $(dir $(START_RTL)) && md5sum --quiet -c $(CURDIR)/eco/release_1.1.md5
+	cd $(BUILD)/v1.2 && md5sum --quiet -c $(CURDIR)/eco/release_1.2.md5
+	cd $(BUILD)/v1.1 && md5sum --quiet -c $(CURDIR)/eco/release_1.1.md5
 
 # Equivalence of each routed netlist with its RTL
 fix-equiv: $(FIX_FINAL).odb
@@ -503,7 +545,7 @@ define gds_merge
 	  --out $(1).gds > $(dir $(1))gds.log 2>&1 || { tail -20 $(dir $(1))gds.log; exit 1; }
 endef
 
-# Release 1.2 of the base: GDS, a timing view for each corner, the abstract,
+# Release 1.3 of the base: GDS, a timing view for each corner, the abstract,
 # each mode's constraints and the clock report (rules of eco_layout)
 gds: $(FIX_FINAL).gds
 
@@ -512,7 +554,7 @@ views: $(call eco_handoff,$(FIX_BUILD))
 final: fix-layout
 
 # Sign-off reads the final DEF, GDS and the synthesized netlist of release
-# 1.2, and compares the layout with its release 1.1 start. SIGNOFF_FLAGS adds
+# 1.3, and compares the layout with its release 1.2 start. SIGNOFF_FLAGS adds
 # options to the whole run, such as --release. The project's own checks run
 # even when the sign-off command fails, so that every miss is seen in one
 # run. make signoff signs off the base and then the edge clamp revision, one
@@ -527,7 +569,8 @@ base-signoff: fix-layout
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory start-layout check-start-rtl check-floorplan fix-equiv fix-scan-sim xcheck \
-	  xcheck-netlist route-usage clock-report-fault rdc-check rdc-check-fault || status=1; \
+	  xcheck-netlist route-usage clock-report-fault rdc-check rdc-check-fault crossing-sim crossing-sim-fault \
+	  || status=1; \
 	exit $$status
 
 signoff-timing: fix-layout
@@ -561,6 +604,41 @@ xcheck:
 xcheck-netlist: $(FIX_BUILD)/synth/$(DESIGN).v
 	$(call simulate_gates,$(BUILD)/xcheck/netlist_smoke.log,XCHECK PASS,$< $(XCHECK_BENCH),$(XCHECK_TOPS),+test=smoke)
 	$(call simulate_gates,$(BUILD)/xcheck/netlist_resets.log,XCHECK PASS,$< $(XCHECK_BENCH),$(XCHECK_TOPS),+test=resets +seed=8)
+
+# The crossing testbench drives the APB register file and the command
+# receiver alone at the real clock periods (testbench notes, section 5). Its
+# watchdog counts simulated time only, so each run has a wall-clock limit.
+CROSSING_SEEDS := 1 2 3 4 51 82
+CROSSING_WALL  := 300
+
+.PHONY: crossing-sim crossing-sim-fault crossing-run
+
+crossing-sim:
+	mkdir -p $(BUILD)/crossing
+	for seed in $(CROSSING_SEEDS); do \
+	  timeout $(CROSSING_WALL) $(MAKE) --no-print-directory crossing-run CROSSING_RTL=rtl \
+	    CROSSING_LOG=$(BUILD)/crossing/release_1.3_$$seed.log SEED=$$seed || exit 1; \
+	done
+
+# Every run must fail on the release 1.2 sources, at the writes set up at the
+# first and second edge after the APB reset (S7) and at the START held over
+# presetn (S8).
+crossing-sim-fault: $(V12_RTL)/.patched
+	mkdir -p $(BUILD)/crossing
+	for seed in $(CROSSING_SEEDS); do \
+	  log=$(BUILD)/crossing/release_1.2_$$seed.log; \
+	  ! timeout $(CROSSING_WALL) $(MAKE) --no-print-directory crossing-run CROSSING_RTL=$(V12_RTL) \
+	    CROSSING_LOG=$$log SEED=$$seed > /dev/null || exit 1; \
+	  grep -q '^CROSSING FAIL [1-9][0-9]* errors' $$log || exit 1; \
+	  s7=$$(grep -c -E '^ERROR write_not_sent: .*\[(LAMBDA|CONTROL) write set up at edge [12] after' $$log); \
+	  s8=$$(grep -c -E '^ERROR (held_over|start_created): .*\[write to 0x008 held over presetn' $$log); \
+	  late=$$(grep -c -E '^ERROR write_not_sent: .*\[(LAMBDA|CONTROL) write set up at edge [3-8] after' $$log); \
+	  echo "seed $$seed: S7 $$s7, S8 $$s8, later edges $$late"; \
+	  test $$s7 -eq 16 -a $$s8 -eq 8 -a $$late -eq 0 || exit 1; \
+	done
+
+crossing-run:
+	$(call simulate_gates,$(CROSSING_LOG),CROSSING PASS,$(CROSSING_RTL) tb/crossing_tb.sv,crossing_tb,+seed=$(SEED))
 
 # A copy of the RTL whose result sequencer loses the reset of its sending
 # flag must fail the check.
@@ -668,4 +746,5 @@ ci:
 	  --out $(BUILD)/signoff/ci_early > $(BUILD)/ci/early.log 2>&1 || { tail -20 $(BUILD)/ci/early.log; exit 1; }
 	$(call signoff_verdict,$(BUILD)/ci/early.log)
 	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist
+	$(MAKE) --no-print-directory crossing-sim crossing-sim-fault
 	$(MAKE) --no-print-directory eco-bench

@@ -592,8 +592,13 @@ third clk edge after ``presetn`` falls, and the delayed reset asserts at the
 third pclk edge at the earliest, 40 ns after the fall, so the held copy never
 changes while the core may take it. The core takes it when a toggle arrives,
 and on leaving its own reset only while the flag is clear. A write to LAMBDA
-or CONTROL leaves a transfer pending, whatever its value, and the held copy is
-loaded from the registers when the previous transfer has been acknowledged.
+or CONTROL leaves a transfer pending, whatever its value. The pending flag is
+reset by the APB reset itself, so a write answered in the first cycles after
+that reset is kept, and the held copy is loaded from the registers once the
+previous transfer has been acknowledged, the core is out of reset and the
+held copy's delayed reset has ended. A transfer whose access phase is seen
+without its setup phase, because it was held over the APB reset, is answered
+with PSLVERR and has no effect.
 
 In scan shift (mode ``shift``) both clocks run at 25 MHz with ``scan_en``
 and ``scan_mode`` high. Clock gates have a test enable tied to
@@ -632,6 +637,22 @@ u_receiver lambda load enable   clk    -                        -     The load o
 
 The five flops whose reset was removed keep the instance names of release 1.1
 (with the ``$_DFF_PP0_`` suffix), so that the layout ECO keeps them in place.
+
+Release 1.3 changed the registers and gates of the following table in
+``u_sequencer.u_registers`` of both revisions (design review S7 and S8). It
+adds no register, and every chain is that of release 1.2 (``chains.txt`` of
+the layout ECO stage).
+
+=============================== ====== ======================== ===== ===============================================
+Register or gate                Clock  Reset                    Chain Change in release 1.3
+=============================== ====== ======================== ===== ===============================================
+config_pending                  pclk   APB reset                7     Reset by the APB reset, which was hold_rst_n
+Transfer condition              -      -                        -     Also waits for hold_reset[2], so the held copy
+                                                                      changes only once its own reset has ended
+Answer decode                   -      -                        -     A transfer seen in its access phase without
+                                                                      its setup phase writes and reads nothing and
+                                                                      answers with PSLVERR
+=============================== ====== ======================== ===== ===============================================
 
 7.3 Floorplan
 -------------

@@ -183,8 +183,8 @@ mended.
 Release 1.2 adds the reset crossing fix of design review S4, S5 and S6 to
 both revisions. The change is given in the specification (section 7.2) and
 the interface document (section 9), and ``reset_fix.patch`` holds it as the
-difference of ``rtl/`` from release 1.1. ``rtl/`` holds release 1.2, and the
-release 1.1 sources are ``rtl/`` with the patch taken out, which must match
+difference of release 1.2 from release 1.1. The release 1.1 sources are the
+release 1.2 sources (section 8) with the patch taken out, which must match
 the checksums of ``release_1.1.md5``.
 
 Each revision of release 1.2 is a functional ECO on its own routed release
@@ -195,18 +195,8 @@ and by the release 1.1 ECO for the revision. ``make start-layout`` builds
 them and compares their DEFs with the checksums of release 1.1 in
 ``release_1.1_layout.md5``. The sign-off configurations compare each 1.2
 layout with its 1.1 start (``[frozen]``) and bound the cells added and moved
-to 150. The following table lists the targets.
-
-============== =====================================================================
-Target         Function
-============== =====================================================================
-start-layout   Both release 1.1 layouts, checked against their checksums
-fix-layout     Layout ECO of the base in build/v1.2, with GDS, views and clock report
-eco-layout     Layout ECO of the edge clamp revision in build/clamp/v1.2
-fix-equiv      Equivalence of the base's routed netlist with rtl/
-fix-scan-sim   Shift through all eight chains of the base's routed netlist
-rdc-check      Reset-domain crossing check of both routed netlists
-============== =====================================================================
+to 150. The release 1.2 layouts are now built in ``build/v1.2`` and
+``build/clamp/v1.2`` as the start of release 1.3 (section 8).
 
 Two cases were met that the release 1.1 ECO had not. Registers whose reset
 changed get another cell type suffix from synthesis, so
@@ -233,3 +223,58 @@ the new transfer condition and three repair buffers. The moved cell is a gate
 whose name synthesis gave to the new reset multiplexer. The removed cells are
 the comparison of the held copy with the registers, and in the base the
 unread ``config_edge_clamp``.
+
+8. Release 1.3
+==============
+
+Release 1.3 fixes design review S7 and S8 in the APB register file of both
+revisions. The pending flag of the configuration transfer is reset by the APB
+reset itself, and the transfer also waits for the held copy's delayed reset
+to end, so a write answered in the first cycles after the APB reset is sent.
+A transfer held over the APB reset, whose access phase is seen without its
+setup phase, answers with PSLVERR and has no effect. The change is given in
+the specification (section 7.2) and the interface document (section 9), and
+``crossing_fix.patch`` holds it as the difference of ``rtl/`` from release
+1.2. ``rtl/`` holds release 1.3, and the release 1.2 sources are ``rtl/``
+with the patch taken out, which must match the checksums of
+``release_1.2.md5``.
+
+Each revision of release 1.3 is a functional ECO on its own routed release
+1.2 layout, made by the stage of section 5: the base on ``build/v1.2/final``
+and the edge clamp revision on ``build/clamp/v1.2/final``. Both 1.2 layouts
+rebuild from the committed files as section 7 gives, on the 1.1 layouts,
+which rebuild as before. ``make start-layout`` builds all four and compares
+their DEFs with ``release_1.1_layout.md5`` and ``release_1.2_layout.md5``.
+The sign-off configurations compare each 1.3 layout with its 1.2 start
+(``[frozen]``) and bound the cells added and moved to 50. The following
+table lists the targets.
+
+============== =====================================================================
+Target         Function
+============== =====================================================================
+start-layout   The release 1.1 and 1.2 layouts of both revisions, checked against
+               their checksums
+fix-layout     Layout ECO of the base in build/v1.3, with GDS, views and clock report
+eco-layout     Layout ECO of the edge clamp revision in build/clamp/v1.3
+fix-equiv      Equivalence of the base's routed netlist with rtl/
+fix-scan-sim   Shift through all eight chains of the base's routed netlist
+rdc-check      Reset-domain crossing check of both routed netlists
+============== =====================================================================
+
+The following table gives the layout ECO of each revision in the layout run
+r18 (``changes.rpt`` and the stage log).
+
+=================================== ======================= =======================
+Figure                              Base                    Edge clamp revision
+=================================== ======================= =======================
+Cells added                         6                       6
+Cells moved or resized              0                       0
+Cells removed                       1                       1
+New registers                       0                       0
+Setup / hold slack after the stage  +1.204 / +0.068 ns      +1.148 / +0.068 ns
+=================================== ======================= =======================
+
+The cells added are the gates of the new transfer condition and of the
+PSLVERR term and one repair buffer, and the removed cell is the gate of the
+old transfer condition. ``config_pending`` keeps its place and chain, with its reset
+pin moved to the APB reset net. Every scan chain is that of release 1.2.

@@ -8,31 +8,26 @@ design  = "designs/vp8_me_eco.json"
 [vars]
 build = "build"                    # another build folder: -D build=FOLDER
 
-# Release 1.2, laid out as a functional ECO on the revision's routed release
-# 1.1 layout
+# Release 1.3, laid out as a functional ECO on the revision's routed release
+# 1.2 layout
 [files]
-synth = "$build/clamp/v1.2/synth/vp8_me.v"
-def   = "$build/clamp/v1.2/final/vp8_me.def"
-gds   = "$build/clamp/v1.2/final/vp8_me.gds"
+synth = "$build/clamp/v1.3/synth/vp8_me.v"
+def   = "$build/clamp/v1.3/final/vp8_me.def"
+gds   = "$build/clamp/v1.3/final/vp8_me.gds"
 
 # ------------------------------------------------------------------------------
-# Frozen release 1.1 layout
+# Frozen release 1.2 layout
 # ------------------------------------------------------------------------------
 
 # Outline, pins, macros, grid and clock tree stay as routed in the revision's
-# release 1.1 layout, itself an ECO on the base's. The top straps of the grid
-# are held by layer, since signals share Metal1 to Metal5 with the rails and
-# the Metal5 straps.
+# release 1.2 layout. The top straps of the grid are held by layer, since
+# signals share Metal1 to Metal5 with the rails and the Metal5 straps.
 [frozen]
-start  = "$build/clamp/final/vp8_me.def"
+start  = "$build/clamp/v1.2/final/vp8_me.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_sequencer.u_registers.hold_reset*", "u_sequencer.u_registers.config_pending*",
-          "u_sequencer._1755_", "u_sequencer._1358_", "u_sequencer._1359_", "u_sequencer._1360_",
-          "u_sequencer._1361_", "u_sequencer._1362_", "u_sequencer._1363_", "u_sequencer._1364_",
-          "u_sequencer._1365_", "u_sequencer._1366_", "u_sequencer._1367_", "u_sequencer._1368_",
-          "u_sequencer._1369_", "u_sequencer._1749_"]
-reason = "the four new pclk registers of the held configuration reset and the transfer request are new sinks on existing pclk leaves; the other cells listed are the gates of the old transfer condition that the netlist update removes, and one whose name synthesis gave to the new reset multiplexer (the ECO stage lists them in build/clamp/v1.2/final/changes.rpt)"
+except = ["u_sequencer._1371_"]
+reason = "a gate of the old transfer logic that the netlist update removes (the ECO stage lists it in build/clamp/v1.3/final/changes.rpt); the release adds no register"
 
 # ------------------------------------------------------------------------------
 # Targets of the revision
@@ -41,7 +36,7 @@ reason = "the four new pclk registers of the held configuration reset and the tr
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_moved"
-max    = 150
+max    = 50
 
 # ------------------------------------------------------------------------------
 # Crossings of the revision

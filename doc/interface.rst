@@ -451,7 +451,9 @@ earlier ``presetn`` has no point: it has no effect.
 ======================================== ===================================================
 Before the edge                          The START or write is abandoned with the transfer,
                                          and reaches the core neither whole nor in part.
-Less than one clk cycle after the edge   It does not reach the core.
+Less than one clk cycle after the edge   It does not reach the core. A write whose point is
+                                         the rise of ``rst_n`` can instead be taken whole
+                                         as the core leaves reset (see below).
 From one to five clk cycles after the    START: the frame starts whole with the new
 edge (START), from one clk cycle to 12   geometry and configuration, or does not start.
 pclk cycles after it (write)             Write: the core takes the values of both registers
@@ -463,7 +465,12 @@ it (write)                               Write: the core has taken the values.
 
 Where ``rst_n`` falls with ``presetn``, a frame does not start, or stops, as
 ``rst_n`` alone gives, and the core takes the reset values of LAMBDA and
-CONTROL. After ``presetn`` alone a frame that has started runs to its end,
+CONTROL. The core takes the held configuration as it leaves reset only if
+its flag of the APB reset is clear then. So where ``presetn`` falls less
+than two clk cycles after ``rst_n`` rises, the core leaves reset with either
+the held configuration or the reset values, and a write held there is taken
+whole or not at all. Where it falls earlier, the core keeps the reset
+values, and where it falls later, the core takes the held configuration. After ``presetn`` alone a frame that has started runs to its end,
 STATUS keeps BUSY and the flags, and the core keeps the configuration that
 it had, while LAMBDA and CONTROL read their reset values. The first write to
 LAMBDA or CONTROL after ``presetn`` rises, of any value, the reset value

@@ -606,7 +606,7 @@ xcheck-netlist: $(FIX_BUILD)/synth/$(DESIGN).v
 	$(call simulate_gates,$(BUILD)/xcheck/netlist_resets.log,XCHECK PASS,$< $(XCHECK_BENCH),$(XCHECK_TOPS),+test=resets +seed=8)
 
 # The crossing testbench drives the APB register file and the command
-# receiver alone at the real clock periods (testbench notes, section 5). Its
+# receiver alone at the real clock periods (testbench notes, section 9). Its
 # watchdog counts simulated time only, so each run has a wall-clock limit.
 CROSSING_SEEDS := 1 2 3 4 51 82
 CROSSING_WALL  := 300

@@ -199,7 +199,9 @@ module vp8_me_tb;
   task automatic load_case(input string name);
     string dir;
     int    strips;
+    int    earlier;
     dir = {case_root, "/", name};
+    earlier = failures;
 
     foreach (setup_mem[i])  setup_mem[i]  = EMPTY;
     foreach (ref_mem[i])    ref_mem[i]    = EMPTY;
@@ -252,7 +254,7 @@ module vp8_me_tb;
           || int'(expect_mem[m * RESULT_BEATS][63:56]) != m / width_mb)
         fail($sformatf("expect.hex of case %s: beat 0 of macroblock %0d names another position", name, m));
     end
-    if (failures != 0)
+    if (failures != earlier)
       finish_run();
   endtask
 
@@ -374,6 +376,11 @@ module vp8_me_tb;
   // Time of the pclk edge that sampled the setup phase of the last transfer
   realtime apb_setup_edge = 0.0;
 
+  // Edges after the last rise of presetn that sampled the setup phase of the last transfer and
+  // ended its ready cycle, counted from 1 and saturating at 9
+  int apb_setup_count = 0;
+  int apb_ready_count = 0;
+
   always @(posedge pclk or negedge presetn)
     if (!presetn)
       apb_reset_edges <= 0;
@@ -393,14 +400,17 @@ module vp8_me_tb;
     apb_paddr   = addr;
     apb_pwdata  = write ? wdata : random_word();
     apb_setup_edge = $realtime + PCLK_PERIOD / 2.0;
+    apb_setup_count = apb_reset_edges + 1;
 
     @(negedge pclk);
     apb_penable = 1'b1;
     waits = 0;
     forever begin
       #(PCLK_PERIOD / 4.0);
-      if (apb_pready === 1'b1)
+      if (apb_pready === 1'b1) begin
+        apb_ready_count = apb_reset_edges + 1;
         break;
+      end
       if (apb_pready !== 1'b0)
         fail($sformatf("apb_pready unknown in access phase at address %h", addr));
       waits++;
@@ -453,6 +463,49 @@ module vp8_me_tb;
 
   task automatic check_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
     check_register(ADDR_STATUS, expected, mask, {"STATUS ", what});
+  endtask
+
+  // Transfers held over presetn
+  // A held-over transfer has no effect, and it is answered once with PSLVERR and read data 0 in the
+  // cycle that ends at pclk edge 5 after presetn rises, the third after the APB logic leaves reset.
+  localparam int HELD_READY_EDGE = 5;
+
+  function automatic void judge_held(input int ready_edge, input logic [31:0] rdata, input logic slverr,
+                                     input string what);
+    register_checks++;
+    if (ready_edge != HELD_READY_EDGE)
+      fail($sformatf("%s: ready in the cycle ending at pclk edge %0d after presetn rises, %0d expected", what,
+                     ready_edge, HELD_READY_EDGE));
+    else if (slverr !== 1'b1 || rdata !== 32'h0)
+      fail($sformatf("%s: apb_pslverr %b and apb_prdata %h, 1 and 0 expected", what, slverr, rdata));
+  endfunction
+
+  // Read set up at the first falling pclk edge after presetn rises. Its setup phase is sampled by
+  // pclk edge 2, while the APB logic is still in reset, so the read is held over.
+  task automatic first_read_after_apb_reset(input logic [11:0] addr, input string what);
+    logic [31:0] data;
+    logic        slverr;
+    apb_transfer(1'b0, addr, '0, data, slverr, 1'b1);
+    if (apb_setup_count > 2)
+      fail($sformatf("%s: setup phase sampled at pclk edge %0d after presetn rises, not in the reset", what,
+                     apb_setup_count));
+    judge_held(apb_ready_count, data, slverr, what);
+  endtask
+
+  // The access phase stays driven from before the rise of presetn until the answer
+  task automatic held_answer(input string what);
+    int ready_edge;
+    ready_edge = -1;
+    for (int cycle = 0; cycle < 12 && ready_edge < 0; cycle++) begin
+      @(negedge pclk);
+      #(PCLK_PERIOD / 4.0);
+      if (presetn && apb_pready === 1'b1)
+        ready_edge = apb_reset_edges + 1;
+    end
+    judge_held(ready_edge, apb_prdata, apb_pslverr, what);
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   longint start_edge = 0;
@@ -906,8 +959,9 @@ module vp8_me_tb;
         fail("apb_pready unknown after reset");
       else if (apb_pready === 1'b1 && !(apb_psel && apb_penable))
         fail("apb_pready outside an access phase");
-      else if (apb_pready === 1'b1 && apb_reset_edges < 2)
-        fail("APB transfer answered while the APB logic is in reset");
+      else if (apb_pready === 1'b1 && apb_reset_edges < (scan_mode ? 2 : 4))
+        fail($sformatf("APB transfer answered in the cycle that ends at pclk edge %0d after presetn rises",
+                       apb_reset_edges + 1));
     end
   end
 
@@ -1143,7 +1197,7 @@ module vp8_me_tb;
     rst_n   = 1'b1;
     presetn = 1'b1;
     fork
-      check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after both resets", 1'b1);
+      first_read_after_apb_reset(ADDR_ID, "first access after both resets");
       beats_after_core_reset();
     join
     repeat (8) @(posedge pclk);
@@ -1290,7 +1344,8 @@ module vp8_me_tb;
       apb_write(ADDR_LAMBDA, 32'(lambda));
       repeat (offset) @(posedge pclk);
       apb_reset_pulse();
-      check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, "first access after presetn", 1'b1);
+      first_read_after_apb_reset(ADDR_LAMBDA, "first access after presetn");
+      check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, "after presetn");
       repeat (6) @(posedge pclk);
       check_status(REF_DROPPED | CUR_DROPPED, STATUS_ALL, "after presetn alone");
     end
@@ -1340,7 +1395,7 @@ module vp8_me_tb;
         cur_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
         repeat (20 + random_below(600)) @(negedge clk);
 
-        // Abandon a STATUS read in its access phase
+        // A STATUS read cut in its access phase and held over the reset, which reads 0 and not BUSY
         @(negedge pclk);
         apb_psel    = 1'b1;
         apb_penable = 1'b0;
@@ -1350,12 +1405,10 @@ module vp8_me_tb;
         apb_penable = 1'b1;
         #(PCLK_PERIOD / 4.0);
         apb_reset_assert();
-        #(RESET_NS - PCLK_PERIOD);
-        apb_psel    = 1'b0;
-        apb_penable = 1'b0;
-        #(PCLK_PERIOD + random_below(1000) / 100.0);
+        #(RESET_NS + random_below(1000) / 100.0);
         presetn = 1'b1;
-        check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, "first access after presetn", 1'b1);
+        held_answer("STATUS read held over presetn mid frame");
+        check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, "after presetn mid frame");
         check_register(ADDR_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "after presetn mid frame");
         check_register(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "after presetn mid frame");
         check_status(BUSY, STATUS_ALL, "after presetn mid frame");
@@ -1393,7 +1446,7 @@ module vp8_me_tb;
     join
     stream_abort = 0;
     fork
-      check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after both resets", 1'b1);
+      first_read_after_apb_reset(ADDR_ID, "first access after both resets mid frame");
       beats_after_core_reset();
     join
     repeat (8) @(posedge pclk);
@@ -1416,7 +1469,7 @@ module vp8_me_tb;
     scan_mode = 1'b1;
     repeat (4) @(posedge pclk);
 
-    // Release just after a pclk edge: through the synchronizer the next access would take two wait states
+    // Release just after a pclk edge. Through the synchronizer the next access would be held over the reset.
     apb_write(ADDR_LAMBDA, 32'(lambda));
     apb_reset_assert();
     #(RESET_NS);
@@ -1687,6 +1740,72 @@ module vp8_me_tb;
                tally[1][0], tally[1][1], tally[0][0], tally[0][1], tally[2][0], tally[2][1]);
     if (tally[1][0] + tally[1][1] == 0 || tally[0][0] + tally[0][1] == 0 || tally[2][0] + tally[2][1] == 0)
       fail({what, ": a row of the outcome table got no point"});
+  endtask
+
+  // LAMBDA written with its setup phase at the first pclk edge after the APB logic leaves reset,
+  // after presetn alone with the core at lambda 16, or after both resets. The next frame must run
+  // at the written lambda 64.
+  task automatic first_edge_write(input bit with_core);
+    realtime rise;
+    string   what;
+    what = with_core ? "both resets" : "presetn alone";
+    core_reset_pulse();
+    stream_abort = 0;
+    repeat (8) @(posedge pclk);
+    apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+
+    // The core at the reset value first, shown by a frame of the twin
+    if (!with_core) begin
+      apb_write(ADDR_LAMBDA, LAMBDA_RESET);
+      apb_write(ADDR_CONTROL, 32'h0);
+      repeat (12) @(posedge pclk);
+      expect_choice = EXPECT_TWIN;
+      command_start(1'b1, "at lambda 16 before presetn");
+      run_stream(mb_count);
+      wait_results();
+      check_frame_end(1'b1);
+      expect_choice = EXPECT_CASE;
+    end
+
+    // Release 2 to 8 ns after a falling edge, clear of the rising ones
+    random_delay();
+    apb_reset_assert();
+    if (with_core)
+      core_reset_assert();
+    #(RESET_NS);
+    @(negedge pclk);
+    #(2.0 + random_below(600) / 100.0);
+    presetn = 1'b1;
+    if (with_core)
+      rst_n = 1'b1;
+    rise = $realtime;
+
+    // The APB logic leaves reset at edge 2, and edge 3 samples the setup phase
+    repeat (2) @(posedge pclk);
+    if (planted("first_edge"))
+      @(posedge pclk);
+    apb_write(ADDR_LAMBDA, 32'(lambda));
+    if (apb_setup_count != 3)
+      fail($sformatf("LAMBDA write after %s: setup phase at pclk edge %0d after presetn rises, 3 intended", what,
+                     apb_setup_count));
+    check_register(ADDR_LAMBDA, 32'(lambda), 32'hFFFF_FFFF, {"LAMBDA written at the first edge after ", what});
+    apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
+    wait_after(rise, 20.0 * PCLK_PERIOD);
+
+    // Either lambda is told apart, so that a lost write is named
+    expect_choice = EXPECT_EITHER;
+    took_case = 0;
+    took_twin = 0;
+    command_start(1'b1, {"after a LAMBDA write at the first edge after ", what});
+    run_stream(mb_count);
+    wait_results();
+    check_frame_end(1'b1);
+    expect_choice = EXPECT_CASE;
+    if (took_case != mb_count)
+      fail($sformatf("LAMBDA %0d written at the first edge after %s: %0d of %0d macroblocks ran at lambda %0d, %0d at lambda %0d",
+                     lambda, what, took_case, mb_count, lambda, took_twin, other_lambda));
+    $display("LAMBDA %0d written at the first edge after %s: %0d of %0d macroblocks at lambda %0d", lambda, what,
+             took_case, mb_count, lambda);
   endtask
 
   // Sweeps on two-macroblock frames of the smoke case at lambda 64 and its twin at lambda 16
@@ -2133,13 +2252,18 @@ module vp8_me_tb;
   // Resets
   // --------------------------------------------------------------------------
 
-  // A read of ID whose setup phase is sampled at pclk edge setup_edge after presetn rises,
-  // 0 for an edge in reset and -1 for an access phase that presetn cuts
-  task automatic held_transfer(input int setup_edge);
-    int setup_step;
-    int ready_edge;
-    int expected_edge;
-    expected_edge = setup_edge + 2 > 5 ? setup_edge + 2 : 5;
+  // A transfer whose setup phase is sampled at pclk edge setup_edge after presetn rises, 0 for an
+  // edge in reset and -1 for an access phase that presetn cuts. The APB logic leaves reset at edge
+  // 2, so a setup phase up to that edge is held over.
+  task automatic held_transfer(input int setup_edge, input bit write = 0, input logic [11:0] addr = ADDR_ID,
+                               input logic [31:0] wdata = '0);
+    int    setup_step;
+    int    ready_edge;
+    int    expected_edge;
+    string what;
+    what = $sformatf("%s %h with its setup phase at pclk edge %0d after presetn rises", write ? "write of" : "read of",
+                     addr, setup_edge);
+    expected_edge = setup_edge + 2 > HELD_READY_EDGE ? setup_edge + 2 : HELD_READY_EDGE;
     if (planted("held_transfer"))
       expected_edge--;
     setup_step = setup_edge < 0 ? -11 : setup_edge - 1;
@@ -2153,8 +2277,9 @@ module vp8_me_tb;
       if (step == setup_step) begin
         apb_psel    = 1'b1;
         apb_penable = 1'b0;
-        apb_pwrite  = 1'b0;
-        apb_paddr   = ADDR_ID;
+        apb_pwrite  = write;
+        apb_paddr   = addr;
+        apb_pwdata  = write ? wdata : random_word();
       end
       if (step == setup_step + 1)
         apb_penable = 1'b1;
@@ -2166,10 +2291,11 @@ module vp8_me_tb;
     end
     register_checks++;
     if (ready_edge != expected_edge)
-      fail($sformatf("transfer with its setup phase at pclk edge %0d after presetn rises: ready in the cycle ending at edge %0d, %0d expected",
-                     setup_edge, ready_edge, expected_edge));
-    else if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0)
-      fail($sformatf("transfer held over presetn reads %h with apb_pslverr %b", apb_prdata, apb_pslverr));
+      fail($sformatf("%s: ready in the cycle ending at edge %0d, %0d expected", what, ready_edge, expected_edge));
+    else if (setup_edge <= 2)
+      judge_held(ready_edge, apb_prdata, apb_pslverr, what);
+    else if (apb_pslverr !== 1'b0 || apb_prdata !== (write ? 32'h0 : ID_VALUE))
+      fail($sformatf("%s: apb_prdata %h with apb_pslverr %b", what, apb_prdata, apb_pslverr));
     @(negedge pclk);
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -2180,6 +2306,18 @@ module vp8_me_tb;
     for (int setup_edge = -1; setup_edge <= 4; setup_edge++)
       held_transfer(setup_edge);
     check_reset_values("after presetn with held transfers");
+
+    // START held over presetn from its first access cycle, with a frame size that the reset undoes
+    apb_write(ADDR_FRAME_SIZE, 32'h0000_0102);
+    held_transfer(-1, 1'b1, ADDR_COMMAND, 32'h1);
+    repeat (8) @(posedge pclk);
+    check_status(32'h0, STATUS_ALL, "after a START held over presetn");
+    check_register(ADDR_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "after a START held over presetn");
+
+    // LAMBDA write set up in the reset
+    held_transfer(1, 1'b1, ADDR_LAMBDA, 32'(lambda ^ 8'h5A));
+    check_register(ADDR_LAMBDA, LAMBDA_RESET, 32'hFFFF_FFFF, "after a LAMBDA write held over presetn");
+    apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
   endtask
 
   // STATUS read or START with its setup phase sampled at a given pclk edge after rst_n rises
@@ -2326,7 +2464,9 @@ module vp8_me_tb;
   task automatic config_after_apb_reset();
     configure_frame();
     repeat (14) @(posedge pclk);
-    apb_reset_pulse();
+
+    // A write of the reset value held over presetn, which must not reach the core either
+    held_transfer(-1, 1'b1, ADDR_LAMBDA, LAMBDA_RESET);
     repeat (4) @(posedge pclk);
     check_reset_values("after presetn alone");
     apb_write(ADDR_FRAME_SIZE, 32'(height_mb * 256 + width_mb));
@@ -2672,11 +2812,23 @@ module vp8_me_tb;
     end
   end
 
+  bit sweeps_ended = 1'b0;
+
   initial begin : presetn_sweep_process
     wait (run_started);
     if (test_name == "resets") begin
       wait (resets_ended);
       run_presetn_sweeps();
+      sweeps_ended = 1'b1;
+    end
+  end
+
+  initial begin : first_edge_process
+    wait (run_started);
+    if (test_name == "resets") begin
+      wait (sweeps_ended);
+      first_edge_write(1'b0);
+      first_edge_write(1'b1);
       run_finished = 1'b1;
     end
   end

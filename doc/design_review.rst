@@ -91,15 +91,16 @@ S6   rst_n falls within the setup time of the pclk    medium   Fixed in release 
      loads the held configuration, and part of it              CORE_RESET sets at the third pclk edge after the      passes on 1.2); runs ``apb_rules``
      takes it, since the core-alive flag clears at             fall (interface 9)                                    and ``interface_rules`` (step 9:
      once                                                                                                            CORE_RESET around rst_n)
-S7   A LAMBDA or CONTROL write whose setup phase is   medium   Open in release 1.2, a regression against release     --
-     sampled at the first or second pclk edge after            1.1.
-     the APB reset rises is lost: the pending flag is
-     still held by the held copy's delayed reset, so
-     the core keeps its earlier lambda
-S8   A transfer held over a presetn pulse takes       medium   Open in release 1.2.                                  --
-     effect: a held START starts a frame with the
-     reset geometry, which the software never wrote
-S9   A write made while the core is in reset is sent  low      Open in release 1.2 (documentation).                  --
-     up to 12 pclk cycles after rst_n rises, but the
-     outcome table counts from its ready cycle only
+S7   A LAMBDA or CONTROL write whose setup phase is   medium   Fixed in release 1.3, a regression of release 1.2.    crossing testbench (sweep over the
+     sampled at the first or second pclk edge after            The pending flag is reset by the APB reset itself,     first eight edges, fails on release
+     the APB reset rises is lost: the pending flag is          and the transfer waits for the held copy's delayed     1.2 at edges 1 and 2); run
+     still held by the held copy's delayed reset, so           reset to end (specification 7.2, interface 9)          ``resets`` (step 17: frames at the
+     the core keeps its earlier lambda                                                                               written lambda, fails on 1.2)
+S8   A transfer held over a presetn pulse takes       medium   Fixed in release 1.3. A transfer whose access phase    crossing testbench (held START,
+     effect: a held START starts a frame with the              is seen without its setup phase answers with           write and reads, fails on release
+     reset geometry, which the software never wrote            PSLVERR and has no effect (interface 9)                1.2); runs ``resets`` and
+                                                                                                                     ``interface_rules`` (step 8)
+S9   A write made while the core is in reset is sent  low      Fixed in release 1.3 (documentation). A write's point  crossing testbench (write made in
+     up to 12 pclk cycles after rst_n rises, but the           is counted from the later of its ready cycle and the   core reset, presetn around the
+     outcome table counts from its ready cycle only            rise of rst_n (interface 9)                            rise of rst_n)
 ==== ================================================ ======== ===================================================== ====================================

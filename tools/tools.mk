@@ -45,6 +45,14 @@ define revision_stage
 	  -log $(1)/final/revision_eco.log flow/revision_eco.tcl > /dev/null 2>&1 || { tail -20 $(1)/final/revision_eco.log; exit 1; }
 endef
 
+# A layout script with settings of its own. $(1): script under flow/, $(2):
+# log, $(3): environment settings
+define layout_script
+	mkdir -p $(dir $(2))
+	BUILD_DIR=$(BUILD) LAYOUT_HOOKS=tools/hooks $(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+	  -log $(2) flow/$(1).tcl > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 # Hand-off timing view of one corner in a session of its own, and with the
 # slow corner the abstract. $(1): corner, $(2): layout folder, $(3): views
 # folder
@@ -61,6 +69,14 @@ define clock_report
 	mkdir -p $(4)
 	BUILD_DIR=$(BUILD) CORNER=$(1) MODE=$(2) LAYOUT_DIR=$(3) OUT=$(4) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
 	  -log $(4)/clocks_$(2)_$(1).log flow/clock_report.tcl > /dev/null 2>&1 || { tail -20 $(4)/clocks_$(2)_$(1).log; exit 1; }
+endef
+
+# A spare-cell patch mapped by synthesis onto the spare types alone.
+# $(1): patch RTL, $(2): mapped netlist, $(3): spare types
+define spare_map
+	FLOW_SETTINGS=flow/settings.tcl SPARE_TYPES="$(3)" PATCH_MODULE=spare_patch PATCH_RTL=$(1) PATCH_OUT=$(2) \
+	  $(SYNTH_TOOL) tools/spare_map.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	grep -A 30 '^=== spare_patch' $(2).cells | grep 'sg13g2_\| cells$$'
 endef
 
 # ------------------------------------------------------------------------------

@@ -140,23 +140,10 @@ $(START_RTL)/.patched: $(V12_FILES) eco/reset_fix.patch eco/release_1.1.md5
 # Layout ECO
 # ------------------------------------------------------------------------------
 
-# A revision laid out as a functional ECO on a routed layout: its netlist
-# with the start layout's scan, then the stage that has the routed layout
-# take it on. $(1): the revision's build folder, $(2): its design file,
-# $(3): its RTL, $(4): folder of the start layout, $(5): that layout's scan
-# chain listing
-define eco_layout
-$(1)/synth/$(DESIGN).v: $(3)
-	$$(MAKE) synth BUILD=$(1) DESIGN_JSON=$(2)
-
-$(1)/layout/target.v: $(1)/synth/$(DESIGN).v $(4)/$(DESIGN).odb scripts/eco_netlist.py
-	mkdir -p $(1)/layout
-	python3 scripts/eco_netlist.py --target $(1)/synth/$(DESIGN).v --base $(4)/$(DESIGN).v \
-	  --settings flow/settings.tcl --out $$@ --new-registers $(1)/layout/new_registers.txt
-
-$(1)/final/$(DESIGN).odb: $(1)/layout/target.v flow/revision_eco.tcl $$(FLOW_FILES) $$(SDC_FILES) $$(TOOL_FILES)
-	$$(call revision_stage,$(1),$(4),$(5))
-
+# Hand-off rules of the final layout in folder $(1)/final: GDS, parasitics
+# of each corner, timing views, abstract, clock reports and each mode's
+# constraints
+define handoff_rules
 $(1)/final/$(DESIGN).gds: $(1)/final/$(DESIGN).odb flow/gds.py
 	$$(call gds_merge,$(1)/final/$(DESIGN))
 
@@ -176,6 +163,27 @@ $(1)/clocks/clocks_%.rpt: $(1)/final/$(DESIGN).odb $$(call corner_spefs,$(1)/fin
 $(1)/views/$(DESIGN)_%.sdc: $(1)/clocks/clocks_%_slow.rpt
 	mkdir -p $$(dir $$@)
 	cp $(1)/clocks/$(DESIGN)_$$*.sdc $$@
+endef
+
+# A revision laid out as a functional ECO on a routed layout: its netlist
+# with the start layout's scan, then the stage that has the routed layout
+# take it on. $(1): the revision's build folder, $(2): its design file,
+# $(3): its RTL, $(4): folder of the start layout, $(5): that layout's scan
+# chain listing
+define eco_layout
+$(1)/synth/$(DESIGN).v: $(3)
+	$$(MAKE) synth BUILD=$(1) DESIGN_JSON=$(2)
+
+$(1)/layout/target.v: $(1)/synth/$(DESIGN).v $(4)/$(DESIGN).odb scripts/eco_netlist.py
+	mkdir -p $(1)/layout
+	python3 scripts/eco_netlist.py --target $(1)/synth/$(DESIGN).v --base $(4)/$(DESIGN).v \
+	  --settings flow/settings.tcl --out $$@ --new-registers $(1)/layout/new_registers.txt
+
+$(1)/final/$(DESIGN).odb: $(1)/layout/target.v flow/revision_eco.tcl flow/eco_trace.tcl $$(FLOW_FILES) $$(SDC_FILES) \
+                          $$(TOOL_FILES)
+	$$(call revision_stage,$(1),$(4),$(5))
+
+$(call handoff_rules,$(1))
 endef
 
 # Hand-off items of an ECO layout in folder $(1)
@@ -243,6 +251,14 @@ CLAMP_FIX_FINAL := $(CLAMP_FIX_BUILD)/final/$(DESIGN)
 CLAMP_FIX_FILES := $(addprefix $(CLAMP_FIX_BUILD)/rtl/,$(RTL_NAMES))
 ECO_DESIGN      := designs/vp8_me_eco.json
 
+# Release 1.4 layouts (section Release 1.4 below), which the hand-off, the
+# sign-off and the project's checks take
+SPARE_PLAN        := flow/spares.txt
+SPARE_BUILD       := $(BUILD)/v1.4
+CLAMP_SPARE_BUILD := $(ECO_BUILD)/v1.4
+SPARE_FINAL       := $(SPARE_BUILD)/final/$(DESIGN)
+CLAMP_SPARE_FINAL := $(CLAMP_SPARE_BUILD)/final/$(DESIGN)
+
 $(CLAMP_FIX_FILES): $(CLAMP_FIX_BUILD)/rtl/.patched ;
 
 $(CLAMP_FIX_BUILD)/rtl/.patched: $(wildcard rtl/*.v) eco/edge_clamp.patch
@@ -259,40 +275,41 @@ eco-bench: eco-rtl
 
 eco-synth: $(CLAMP_FIX_BUILD)/synth/$(DESIGN).v
 
-eco-layout: $(call eco_handoff,$(CLAMP_FIX_BUILD))
-	python3 scripts/clock_table.py $(CLAMP_FIX_BUILD)/clocks --out $(CLAMP_FIX_BUILD)/clocks/clock_table.txt
+eco-layout: $(call eco_handoff,$(CLAMP_SPARE_BUILD))
+	python3 scripts/clock_table.py $(CLAMP_SPARE_BUILD)/clocks --out $(CLAMP_SPARE_BUILD)/clocks/clock_table.txt
 
-fix-layout: $(call eco_handoff,$(FIX_BUILD)) $(FIX_FINAL).png
-	python3 scripts/clock_table.py $(FIX_BUILD)/clocks --out $(FIX_BUILD)/clocks/clock_table.txt
+fix-layout: $(call eco_handoff,$(SPARE_BUILD)) $(SPARE_FINAL).png
+	python3 scripts/clock_table.py $(SPARE_BUILD)/clocks --out $(SPARE_BUILD)/clocks/clock_table.txt
 
-# The release 1.1 and 1.2 layouts that the ECOs start from must equal the
-# releases' by checksum, and so must their sources.
+# The release 1.1, 1.2 and 1.3 layouts that the later releases start from
+# must equal the releases' by checksum, and so must their sources.
 start-layout: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/final/$(DESIGN).odb $(V12_BUILD)/final/$(DESIGN).odb \
-              $(CLAMP_V12_BUILD)/final/$(DESIGN).odb
+              $(CLAMP_V12_BUILD)/final/$(DESIGN).odb $(FIX_FINAL).odb $(CLAMP_FIX_FINAL).odb
 	cd $(BUILD) && md5sum -c $(CURDIR)/eco/release_1.1_layout.md5
 	cd $(BUILD) && md5sum -c $(CURDIR)/eco/release_1.2_layout.md5
+	cd $(BUILD) && md5sum -c $(CURDIR)/eco/release_1.3_layout.md5
 
 check-start-rtl: $(START_RTL)/.patched
 	cd $(BUILD)/v1.2 && md5sum --quiet -c $(CURDIR)/eco/release_1.2.md5
 	cd $(BUILD)/v1.1 && md5sum --quiet -c $(CURDIR)/eco/release_1.1.md5
 
 # Equivalence of each routed netlist with its RTL
-fix-equiv: $(FIX_FINAL).odb
+fix-equiv: $(SPARE_FINAL).odb
 	$(MAKE) --no-print-directory equiv-netlist DESIGN_JSON=design.json \
-	  EQUIV_NETLIST=$(FIX_FINAL).v EQUIV_STAGES=$(FIX_BUILD)/synth/stages EQUIV_OUT=$(FIX_BUILD)/equiv
+	  EQUIV_NETLIST=$(SPARE_FINAL).v EQUIV_STAGES=$(FIX_BUILD)/synth/stages EQUIV_OUT=$(SPARE_BUILD)/equiv
 
-eco-equiv: $(CLAMP_FIX_FINAL).odb
+eco-equiv: $(CLAMP_SPARE_FINAL).odb
 	$(MAKE) --no-print-directory equiv-netlist DESIGN_JSON=$(ECO_DESIGN) \
-	  EQUIV_NETLIST=$(CLAMP_FIX_FINAL).v EQUIV_STAGES=$(CLAMP_FIX_BUILD)/synth/stages EQUIV_OUT=$(CLAMP_FIX_BUILD)/equiv
+	  EQUIV_NETLIST=$(CLAMP_SPARE_FINAL).v EQUIV_STAGES=$(CLAMP_FIX_BUILD)/synth/stages EQUIV_OUT=$(CLAMP_SPARE_BUILD)/equiv
 
 # Shift through every chain of each routed netlist
-fix-scan-sim: $(FIX_FINAL).odb
-	$(MAKE) --no-print-directory scan-sim BUILD=$(FIX_BUILD) SCAN_LISTING=$(FIX_BUILD)/final/chains.txt \
-	  SCAN_NETLIST=$(FIX_FINAL).v -o $(FIX_BUILD)/scan_chains/$(DESIGN).odb
+fix-scan-sim: $(SPARE_FINAL).odb
+	$(MAKE) --no-print-directory scan-sim BUILD=$(SPARE_BUILD) SCAN_LISTING=$(SPARE_BUILD)/final/chains.txt \
+	  SCAN_NETLIST=$(SPARE_FINAL).v -o $(SPARE_BUILD)/scan_chains/$(DESIGN).odb
 
-eco-scan-sim: $(CLAMP_FIX_FINAL).odb
-	$(MAKE) --no-print-directory scan-sim BUILD=$(CLAMP_FIX_BUILD) SCAN_LISTING=$(CLAMP_FIX_BUILD)/final/chains.txt \
-	  SCAN_NETLIST=$(CLAMP_FIX_FINAL).v -o $(CLAMP_FIX_BUILD)/scan_chains/$(DESIGN).odb
+eco-scan-sim: $(CLAMP_SPARE_FINAL).odb
+	$(MAKE) --no-print-directory scan-sim BUILD=$(CLAMP_SPARE_BUILD) SCAN_LISTING=$(CLAMP_SPARE_BUILD)/final/chains.txt \
+	  SCAN_NETLIST=$(CLAMP_SPARE_FINAL).v -o $(CLAMP_SPARE_BUILD)/scan_chains/$(DESIGN).odb
 
 eco-signoff: eco-layout
 	status=0; \
@@ -300,6 +317,110 @@ eco-signoff: eco-layout
 	$(MAKE) --no-print-directory eco-equiv eco-scan-sim check-pins check-pins-fault check-views check-views-fault \
 	  || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Release 1.4: spare cells and the metal-only revision
+# ------------------------------------------------------------------------------
+
+.PHONY: spare-dry-run spare-layout spare-revision
+
+# Base 1.4 is the routed release 1.3 base with the spare cells of the plan
+# added (floorplan notes, section Spare cells). The edge clamp revision 1.4
+# is the revision's release 1.3 netlist as a netlist update of base 1.4,
+# recorded but not kept, with its gates mapped onto the spare types and
+# carried out by rewiring spares in metal and vias only.
+CLAMP_SPARE_LAYOUT := $(CLAMP_SPARE_BUILD)/layout
+CELL_LIB_SLOW      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EDIT_HOOKS         := tools/hooks/open_edits.tcl tools/hooks/route_edits.tcl tools/hooks/functional_eco.tcl
+
+# Gate types of the plan, onto which a patch is mapped
+SPARE_GATES := $(sort $(shell awk '$$1 == "cell" && $$3 !~ /sdf|antenna/ { print $$3 }' $(SPARE_PLAN)))
+
+$(SPARE_FINAL).odb: $(FIX_FINAL).odb $(SPARE_PLAN) flow/spare_base.tcl flow/eco_trace.tcl $(FLOW_FILES) \
+                    $(SDC_FILES) $(EDIT_HOOKS)
+	$(call layout_script,spare_base,$(SPARE_BUILD)/final/spare_base.log,START_DIR=$(FIX_BUILD)/final \
+	  START_CHAINS=$(FIX_BUILD)/final/chains.txt STAGE_DIR=$(SPARE_BUILD)/final SPARE_PLAN=$(SPARE_PLAN))
+
+$(eval $(call handoff_rules,$(SPARE_BUILD)))
+
+# A netlist update recorded in folder $(1): the revision's release 1.3
+# netlist $(2) with the scan of the routed layout in folder $(3)
+define netlist_diff
+$(1)/target.v: $(2) $(3)/$(DESIGN).odb scripts/eco_netlist.py
+	mkdir -p $(1)
+	python3 scripts/eco_netlist.py --target $(2) --base $(3)/$(DESIGN).v --settings flow/settings.tcl \
+	  --out $$@ --new-registers $(1)/new_registers.txt
+
+$(1)/diff.txt: $(1)/target.v flow/netlist_diff.tcl $$(EDIT_HOOKS)
+	$$(call layout_script,netlist_diff,$(1)/netlist_diff.log,START_DIR=$(3) DIFF_DIR=$(1))
+endef
+
+$(eval $(call netlist_diff,$(CLAMP_SPARE_LAYOUT),$(CLAMP_FIX_BUILD)/synth/$(DESIGN).v,$(SPARE_BUILD)/final))
+
+$(CLAMP_SPARE_LAYOUT)/patch.v: $(CLAMP_SPARE_LAYOUT)/diff.txt scripts/spare_patch.py
+	python3 scripts/spare_patch.py logic --diff $< --liberty $(CELL_LIB_SLOW) --out $@ \
+	  --ports $(CLAMP_SPARE_LAYOUT)/ports.txt
+
+$(CLAMP_SPARE_LAYOUT)/mapped.v: $(CLAMP_SPARE_LAYOUT)/patch.v $(SPARE_PLAN) tools/spare_map.tcl
+	$(call spare_map,$<,$@,$(SPARE_GATES))
+
+$(CLAMP_SPARE_LAYOUT)/edits.txt: $(CLAMP_SPARE_LAYOUT)/mapped.v scripts/spare_patch.py
+	python3 scripts/spare_patch.py edits --diff $(CLAMP_SPARE_LAYOUT)/diff.txt --liberty $(CELL_LIB_SLOW) \
+	  --mapped $< --ports $(CLAMP_SPARE_LAYOUT)/ports.txt --out $@
+
+$(CLAMP_SPARE_FINAL).odb: $(CLAMP_SPARE_LAYOUT)/edits.txt flow/spare_revision.tcl flow/eco_trace.tcl $(FLOW_FILES) \
+                          $(SDC_FILES) $(EDIT_HOOKS)
+	$(call layout_script,spare_revision,$(CLAMP_SPARE_BUILD)/final/spare_revision.log,START_DIR=$(SPARE_BUILD)/final \
+	  REVISION_DIR=$(CLAMP_SPARE_BUILD))
+
+$(eval $(call handoff_rules,$(CLAMP_SPARE_BUILD)))
+
+spare-layout: $(call eco_handoff,$(SPARE_BUILD))
+spare-revision: $(call eco_handoff,$(CLAMP_SPARE_BUILD))
+
+# Dry run: the revision's release 1.3 netlist as an update of the base 1.3
+# layout, its gates mapped onto the spare types, whole and by part (the
+# window unit's and the APB side's, by the places that the update gives)
+DRY_RUN      := $(BUILD)/spares/dry_run
+DRY_PARTS    := window:850,780,1400,1550 apb:1330,250,1500,600
+
+$(eval $(call netlist_diff,$(DRY_RUN),$(CLAMP_FIX_BUILD)/synth/$(DESIGN).v,$(FIX_BUILD)/final))
+
+spare-dry-run: $(DRY_RUN)/diff.txt scripts/spare_patch.py tools/spare_map.tcl
+	for part in $(DRY_PARTS); do \
+	  name=$${part%%:*}; box=$$(echo $${part#*:} | tr , ' '); \
+	  python3 scripts/spare_patch.py logic --diff $(DRY_RUN)/diff.txt --liberty $(CELL_LIB_SLOW) --within $$box \
+	    --out $(DRY_RUN)/patch_$$name.v --ports $(DRY_RUN)/ports_$$name.txt || exit 1; \
+	  $(MAKE) --no-print-directory spare-map-part PART=$$name || exit 1; \
+	done
+
+spare-map-part:
+	$(call spare_map,$(DRY_RUN)/patch_$(PART).v,$(DRY_RUN)/mapped_$(PART).v,$(SPARE_GATES))
+
+.PHONY: spare-report spare-report-fault
+
+SPARE_LEFS = --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS))
+
+# Spares by type and region, used and left, in each layout against the
+# plan's least free count for that layout; a floating spare input fails.
+spare-report: $(SPARE_FINAL).odb $(CLAMP_SPARE_FINAL).odb
+	mkdir -p $(BUILD)/spares
+	status=0; \
+	python3 scripts/spare_report.py --def $(SPARE_FINAL).def $(SPARE_LEFS) --plan $(SPARE_PLAN) --revision base \
+	  > $(BUILD)/spares/base.txt || status=1; \
+	python3 scripts/spare_report.py --def $(CLAMP_SPARE_FINAL).def $(SPARE_LEFS) --plan $(SPARE_PLAN) \
+	  --revision revision > $(BUILD)/spares/revision.txt || status=1; \
+	tail -n 1 $(BUILD)/spares/base.txt $(BUILD)/spares/revision.txt; \
+	exit $$status
+
+# A copy of base 1.4 without the spares of region b must fail on that
+# region's least free count, and on nothing it cannot read.
+spare-report-fault: $(SPARE_FINAL).odb
+	mkdir -p $(BUILD)/spares
+	python3 scripts/spare_fault.py $(SPARE_FINAL).def $(BUILD)/spares/fault.def --region b
+	python3 scripts/spare_report.py --def $(BUILD)/spares/fault.def $(SPARE_LEFS) --plan $(SPARE_PLAN) --revision base \
+	  > $(BUILD)/spares/fault.txt; test $$? -eq 1
+	grep '^  region b is below its minimum: ' $(BUILD)/spares/fault.txt
 
 # ------------------------------------------------------------------------------
 # Reset-domain crossings
@@ -314,12 +435,12 @@ RDC_ARGS = --liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(foreach macro,$(MACROS),--liberty $(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib) \
            --domain clk:rst_n --domain pclk:presetn --static scan_mode=0 --static scan_en=0
 
-rdc-check: $(FIX_FINAL).odb $(CLAMP_FIX_FINAL).odb
+rdc-check: $(SPARE_FINAL).odb $(CLAMP_SPARE_FINAL).odb
 	mkdir -p $(BUILD)/rdc
 	status=0; \
-	python3 scripts/rdc_check.py $(FIX_FINAL).v $(RDC_ARGS) > $(BUILD)/rdc/base.txt || status=1; \
+	python3 scripts/rdc_check.py $(SPARE_FINAL).v $(RDC_ARGS) > $(BUILD)/rdc/base.txt || status=1; \
 	tail -1 $(BUILD)/rdc/base.txt; \
-	python3 scripts/rdc_check.py $(CLAMP_FIX_FINAL).v $(RDC_ARGS) > $(BUILD)/rdc/revision.txt || status=1; \
+	python3 scripts/rdc_check.py $(CLAMP_SPARE_FINAL).v $(RDC_ARGS) > $(BUILD)/rdc/revision.txt || status=1; \
 	tail -1 $(BUILD)/rdc/revision.txt; \
 	exit $$status
 
@@ -348,15 +469,15 @@ rdc-check-fault: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/final/$(DESIGN).odb
 # Insertion delay and skew of each mode and corner are reported on each final
 # layout, one session each (rules of eco_layout). The slow sessions also
 # write each mode's resolved constraints, which the views take.
-clock-report: $(call clock_reports,$(FIX_BUILD)/clocks)
-	python3 scripts/clock_table.py $(FIX_BUILD)/clocks --out $(FIX_BUILD)/clocks/clock_table.txt
+clock-report: $(call clock_reports,$(SPARE_BUILD)/clocks)
+	python3 scripts/clock_table.py $(SPARE_BUILD)/clocks --out $(SPARE_BUILD)/clocks/clock_table.txt
 
 # A copy of the base reports whose shift mode at the fast corner has lost
 # its pclk section must stop the table, and so must a copy whose fast
 # corner names the typical extraction.
-CLOCK_FAULT := $(FIX_BUILD)/clocks_fault
+CLOCK_FAULT := $(SPARE_BUILD)/clocks_fault
 
-clock-report-fault: $(call clock_reports,$(FIX_BUILD)/clocks)
+clock-report-fault: $(call clock_reports,$(SPARE_BUILD)/clocks)
 	rm -rf $(CLOCK_FAULT) && mkdir -p $(CLOCK_FAULT)
 	cp $^ $(CLOCK_FAULT)
 	sed -i '/^clock pclk/,$$d' $(CLOCK_FAULT)/clocks_shift_fast.rpt
@@ -383,8 +504,8 @@ PIN_DOC := doc/integration.rst
 # revision, the base first. A missing abstract fails, and no layout is built.
 check-pins:
 	status=0; \
-	python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(FIX_BUILD)/views/$(DESIGN).lef || status=1; \
-	python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(CLAMP_FIX_BUILD)/views/$(DESIGN).lef || status=1; \
+	python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(SPARE_BUILD)/views/$(DESIGN).lef || status=1; \
+	python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(CLAMP_SPARE_BUILD)/views/$(DESIGN).lef || status=1; \
 	exit $$status
 
 # A copy of the base abstract with res_valid moved 0.01 um along the east
@@ -393,8 +514,8 @@ check-pins-fault:
 	mkdir -p $(BUILD)/pin_fault
 	awk -v CONVFMT=%.3f -v OFMT=%.3f '/^  PIN res_valid$$/ { pin = 1 } \
 	  pin && $$1 == "RECT" { $$3 += 0.01; $$5 += 0.01; pin = 0 } { print }' \
-	  $(FIX_BUILD)/views/$(DESIGN).lef > $(BUILD)/pin_fault/$(DESIGN).lef
-	! cmp -s $(FIX_BUILD)/views/$(DESIGN).lef $(BUILD)/pin_fault/$(DESIGN).lef
+	  $(SPARE_BUILD)/views/$(DESIGN).lef > $(BUILD)/pin_fault/$(DESIGN).lef
+	! cmp -s $(SPARE_BUILD)/views/$(DESIGN).lef $(BUILD)/pin_fault/$(DESIGN).lef
 	! python3 scripts/pin_table.py --check --doc $(PIN_DOC) --lef $(BUILD)/pin_fault/$(DESIGN).lef \
 	  > $(BUILD)/pin_fault/check.log
 	grep -x 'pin_table: 1 difference between .*' $(BUILD)/pin_fault/check.log
@@ -407,8 +528,8 @@ check-pins-fault:
 # delay arc. Missing views fail, and no layout is built.
 check-views:
 	status=0; \
-	python3 scripts/check_views.py $(FIX_BUILD)/views || status=1; \
-	python3 scripts/check_views.py $(CLAMP_FIX_BUILD)/views || status=1; \
+	python3 scripts/check_views.py $(SPARE_BUILD)/views || status=1; \
+	python3 scripts/check_views.py $(CLAMP_SPARE_BUILD)/views || status=1; \
 	exit $$status
 
 # A fast view that carries the slow corner's delays under the fast corner's
@@ -416,9 +537,9 @@ check-views:
 # loaded can, must fail on its delays.
 check-views-fault:
 	rm -rf $(BUILD)/views_fault && mkdir -p $(BUILD)/views_fault
-	cp $(FIX_BUILD)/views/$(DESIGN)_slow.lib $(FIX_BUILD)/views/$(DESIGN)_typ.lib $(BUILD)/views_fault
+	cp $(SPARE_BUILD)/views/$(DESIGN)_slow.lib $(SPARE_BUILD)/views/$(DESIGN)_typ.lib $(BUILD)/views_fault
 	sed -e 's/^library ($(DESIGN)_slow)/library ($(DESIGN)_fast)/' -e 's/^  nom_temperature : 125.0;/  nom_temperature : -40.0;/' \
-	  -e 's/^  nom_voltage : 1.08;/  nom_voltage : 1.32;/' $(FIX_BUILD)/views/$(DESIGN)_slow.lib > $(BUILD)/views_fault/$(DESIGN)_fast.lib
+	  -e 's/^  nom_voltage : 1.08;/  nom_voltage : 1.32;/' $(SPARE_BUILD)/views/$(DESIGN)_slow.lib > $(BUILD)/views_fault/$(DESIGN)_fast.lib
 	test $$(grep -c -x 'library ($(DESIGN)_fast) {\|  nom_temperature : -40.0;\|  nom_voltage : 1.32;' \
 	  $(BUILD)/views_fault/$(DESIGN)_fast.lib) = 3
 	! python3 scripts/check_views.py $(BUILD)/views_fault > $(BUILD)/views_fault/check.log 2>&1
@@ -447,11 +568,11 @@ define antenna_deck
 	  -rd report=$(abspath $(3)).lyrdb > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 endef
 
-$(BUILD)/antenna/base.lyrdb: $(FIX_FINAL).gds $(BUILD)/antenna/strict.drc
+$(BUILD)/antenna/base.lyrdb: $(SPARE_FINAL).gds $(BUILD)/antenna/strict.drc
 	rm -f $@
 	$(call antenna_deck,$<,$(DESIGN),$(basename $@))
 
-$(BUILD)/antenna/revision.lyrdb: $(CLAMP_FIX_FINAL).gds $(BUILD)/antenna/strict.drc
+$(BUILD)/antenna/revision.lyrdb: $(CLAMP_SPARE_FINAL).gds $(BUILD)/antenna/strict.drc
 	rm -f $@
 	$(call antenna_deck,$<,$(DESIGN),$(basename $@))
 
@@ -545,20 +666,21 @@ define gds_merge
 	  --out $(1).gds > $(dir $(1))gds.log 2>&1 || { tail -20 $(dir $(1))gds.log; exit 1; }
 endef
 
-# Release 1.3 of the base: GDS, a timing view for each corner, the abstract,
-# each mode's constraints and the clock report (rules of eco_layout)
-gds: $(FIX_FINAL).gds
+# Base 1.4: GDS, a timing view for each corner, the abstract, each mode's
+# constraints and the clock report (rules of handoff_rules)
+gds: $(SPARE_FINAL).gds
 
-views: $(call eco_handoff,$(FIX_BUILD))
+views: $(call eco_handoff,$(SPARE_BUILD))
 
 final: fix-layout
 
-# Sign-off reads the final DEF, GDS and the synthesized netlist of release
-# 1.3, and compares the layout with its release 1.2 start. SIGNOFF_FLAGS adds
-# options to the whole run, such as --release. The project's own checks run
-# even when the sign-off command fails, so that every miss is seen in one
-# run. make signoff signs off the base and then the edge clamp revision, one
-# whole run after the other.
+# Sign-off reads the final DEF and GDS of each release 1.4 layout with its
+# revision's release 1.3 netlist, and compares the layout with its start:
+# base 1.4 with the release 1.3 base, revision 1.4 with base 1.4.
+# SIGNOFF_FLAGS adds options to the whole run, such as --release. The
+# project's own checks run even when the sign-off command fails, so that
+# every miss is seen in one run. make signoff signs off the base and then
+# the edge clamp revision, one whole run after the other.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory base-signoff || status=1; \
@@ -570,7 +692,7 @@ base-signoff: fix-layout
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory start-layout check-start-rtl check-floorplan fix-equiv fix-scan-sim xcheck \
 	  xcheck-netlist route-usage clock-report-fault rdc-check rdc-check-fault crossing-sim crossing-sim-fault \
-	  || status=1; \
+	  bench-fault spare-report spare-report-fault || status=1; \
 	exit $$status
 
 signoff-timing: fix-layout
@@ -649,6 +771,24 @@ xcheck-fault:
 	! cmp -s rtl/me_result_format.v $(BUILD)/xcheck_fault/rtl/me_result_format.v
 	! $(MAKE) --no-print-directory xcheck BUILD=$(BUILD)/xcheck_fault XCHECK_RTL=$(BUILD)/xcheck_fault/rtl
 	grep -m 1 'XCHECK unknown res_valid' $(BUILD)/xcheck_fault/xcheck/rtl_smoke.log
+
+# A copy of the RTL that answers a transfer held over presetn at pclk edge 4
+# must end the apb_rules run with the bench's check of the earliest answer
+# after presetn as its first failure.
+BENCH_FAULT     := $(BUILD)/bench_fault
+BENCH_FAULT_RUN := test=apb_rules,seed=12
+
+.PHONY: bench-fault bench-fault-run
+
+bench-fault:
+	$(call patched_rtl,$(BENCH_FAULT),rtl,tb/faults/answer_fourth_edge.patch,)
+	! cmp -s rtl/me_apb_registers.v $(BENCH_FAULT)/rtl/me_apb_registers.v
+	! $(MAKE) --no-print-directory bench-fault-run
+	tail -1 $(BENCH_FAULT)/sim/$(BENCH_FAULT_RUN).log \
+	  | grep -x 'BENCH FAIL APB transfer answered in the cycle that ends at pclk edge 4 after presetn rises'
+
+bench-fault-run:
+	$(call simulate,$(BENCH_FAULT)/rtl,$(BENCH_FAULT)/sim,BENCH_FAULT_RUN)
 
 # Shift test of every chain of the stitched netlist
 SCAN_NETLIST ?= $(BUILD)/scan_chains/$(DESIGN).v

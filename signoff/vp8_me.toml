@@ -8,33 +8,25 @@ design  = "design.json"
 [vars]
 build = "build"                    # another build folder: -D build=FOLDER
 
-# Release 1.3, laid out as a functional ECO on the routed release 1.2 layout
+# Base 1.4: the routed release 1.3 base with the planned spare cells added
 [files]
 synth = "$build/v1.3/synth/vp8_me.v"
-def   = "$build/v1.3/final/vp8_me.def"
-gds   = "$build/v1.3/final/vp8_me.gds"
+def   = "$build/v1.4/final/vp8_me.def"
+gds   = "$build/v1.4/final/vp8_me.gds"
 
 # ------------------------------------------------------------------------------
-# Frozen release 1.2 layout
+# Frozen release 1.3 layout
 # ------------------------------------------------------------------------------
 
-# Outline, pins, macros, grid and clock tree stay as routed in the
-# release 1.2 layout. The top straps of the grid are held by layer, since
-# signals share Metal1 to Metal5 with the rails and the Metal5 straps.
+# Every release 1.3 cell keeps its place, and outline, pins, macros, grid
+# and clock tree stay as routed, but for the spare flops on the tree's
+# leaves and the new leaf buffers that carry them. The top straps of the
+# grid are held by layer.
 [frozen]
-start  = "$build/v1.2/final/vp8_me.def"
+start  = "$build/v1.3/final/vp8_me.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_sequencer._1371_"]
-reason = "a gate of the old transfer logic that the netlist update removes (the ECO stage lists it in build/v1.3/final/changes.rpt); the release adds no register"
-
-# ------------------------------------------------------------------------------
-# Targets of the ECO
-# ------------------------------------------------------------------------------
-
-[[goal]]
-figure = "eco_cells_changed"
-value  = "cells_added + cells_moved"
-max    = 50
+except = ["spare_*"]
+reason = "the spare cells of the plan, their tie cells and the leaf buffers of spare flops are added (the stage lists them in build/v1.4/final/changes.rpt and spare_clocks.rpt); fill gives way where a spare goes"
 
 # Modes, macros, scan, power, crossings and allowed structure: vp8_me.common.toml

@@ -8,26 +8,24 @@ design  = "designs/vp8_me_eco.json"
 [vars]
 build = "build"                    # another build folder: -D build=FOLDER
 
-# Release 1.3, laid out as a functional ECO on the revision's routed release
-# 1.2 layout
+# Revision 1.4: the revision's release 1.3 netlist carried out on the spare
+# cells of base 1.4, in metal and vias only
 [files]
 synth = "$build/clamp/v1.3/synth/vp8_me.v"
-def   = "$build/clamp/v1.3/final/vp8_me.def"
-gds   = "$build/clamp/v1.3/final/vp8_me.gds"
+def   = "$build/clamp/v1.4/final/vp8_me.def"
+gds   = "$build/clamp/v1.4/final/vp8_me.gds"
 
 # ------------------------------------------------------------------------------
-# Frozen release 1.2 layout
+# Frozen base 1.4 layout
 # ------------------------------------------------------------------------------
 
-# Outline, pins, macros, grid and clock tree stay as routed in the revision's
-# release 1.2 layout. The top straps of the grid are held by layer, since
-# signals share Metal1 to Metal5 with the rails and the Metal5 straps.
+# Every cell of base 1.4, fill included, stays in its place, and so do the
+# outline, pins, macros and clock tree: the revision shares every base layer
+# with base 1.4. The top straps of the grid are held by layer.
 [frozen]
-start  = "$build/clamp/v1.2/final/vp8_me.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "$build/v1.4/final/vp8_me.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_sequencer._1371_"]
-reason = "a gate of the old transfer logic that the netlist update removes (the ECO stage lists it in build/clamp/v1.3/final/changes.rpt); the release adds no register"
 
 # ------------------------------------------------------------------------------
 # Targets of the revision
@@ -35,8 +33,8 @@ reason = "a gate of the old transfer logic that the netlist update removes (the 
 
 [[goal]]
 figure = "eco_cells_changed"
-value  = "cells_added + cells_moved"
-max    = 50
+value  = "cells_added + cells_removed + cells_moved + cells_resized"
+max    = 0
 
 # ------------------------------------------------------------------------------
 # Crossings of the revision

@@ -366,7 +366,7 @@ $(CLAMP_SPARE_LAYOUT)/mapped.v: $(CLAMP_SPARE_LAYOUT)/patch.v $(SPARE_PLAN) tool
 
 $(CLAMP_SPARE_LAYOUT)/edits.txt: $(CLAMP_SPARE_LAYOUT)/mapped.v scripts/spare_patch.py
 	python3 scripts/spare_patch.py edits --diff $(CLAMP_SPARE_LAYOUT)/diff.txt --liberty $(CELL_LIB_SLOW) \
-	  --mapped $< --ports $(CLAMP_SPARE_LAYOUT)/ports.txt --out $@
+	  --mapped $< --ports $(CLAMP_SPARE_LAYOUT)/ports.txt --base $(SPARE_FINAL).v --out $@
 
 $(CLAMP_SPARE_FINAL).odb: $(CLAMP_SPARE_LAYOUT)/edits.txt flow/spare_revision.tcl flow/eco_trace.tcl $(FLOW_FILES) \
                           $(SDC_FILES) $(EDIT_HOOKS)
@@ -396,6 +396,50 @@ spare-dry-run: $(DRY_RUN)/diff.txt scripts/spare_patch.py tools/spare_map.tcl
 
 spare-map-part:
 	$(call spare_map,$(DRY_RUN)/patch_$(PART).v,$(DRY_RUN)/mapped_$(PART).v,$(SPARE_GATES))
+
+.PHONY: spare-pictures spare-pictures-fault
+
+# Spares of base 1.4 by region, and the wiring that the edge clamp revision
+# puts on them (doc/spares_base.png, doc/spares_revision.png)
+spare-pictures: $(BUILD)/spares/base.png $(BUILD)/spares/revision.png
+
+$(BUILD)/spares/base.png: $(SPARE_FINAL).odb $(SPARE_PLAN) scripts/spare_picture.py
+	mkdir -p $(dir $@)
+	python3 scripts/spare_picture.py --def $(SPARE_FINAL).def $(SPARE_LEFS) --plan $(SPARE_PLAN) --mode base --out $@
+
+$(BUILD)/spares/revision.png: $(SPARE_FINAL).odb $(CLAMP_SPARE_FINAL).odb $(SPARE_PLAN) scripts/spare_picture.py
+	mkdir -p $(dir $@)
+	python3 scripts/spare_picture.py --def $(SPARE_FINAL).def --revision $(CLAMP_SPARE_FINAL).def $(SPARE_LEFS) \
+	  --plan $(SPARE_PLAN) --mode revision --out $@
+
+# Without the memory LEFs no picture may be drawn.
+spare-pictures-fault: $(SPARE_FINAL).odb
+	mkdir -p $(BUILD)/spares && rm -f $(BUILD)/spares/fault.png
+	! python3 scripts/spare_picture.py --def $(SPARE_FINAL).def --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --plan $(SPARE_PLAN) --mode base --out $(BUILD)/spares/fault.png 2> $(BUILD)/spares/picture_fault.txt
+	grep -q 'masters are in no LEF given' $(BUILD)/spares/picture_fault.txt
+	test ! -e $(BUILD)/spares/fault.png
+
+.PHONY: spare-trial
+
+# One spare of each kind on the release 1.3 base, through the sign-off
+# command's equivalence, structure, crossing and constraint checks and the
+# shift test of every chain, as the first look at spares before the plan's
+# are placed. The trial layout stands in its own build folder, beside a link
+# to the release 1.3 base that the configuration names.
+SPARE_TRIAL := $(BUILD)/spares/trial
+
+spare-trial: $(FIX_FINAL).odb flow/spares_trial.txt flow/spare_base.tcl
+	rm -rf $(SPARE_TRIAL) && mkdir -p $(SPARE_TRIAL)/v1.4/final
+	ln -s $(abspath $(FIX_BUILD)) $(SPARE_TRIAL)/v1.3
+	$(call layout_script,spare_base,$(SPARE_TRIAL)/v1.4/final/spare_base.log,START_DIR=$(FIX_BUILD)/final \
+	  START_CHAINS=$(FIX_BUILD)/final/chains.txt STAGE_DIR=$(SPARE_TRIAL)/v1.4/final SPARE_PLAN=flow/spares_trial.txt)
+	$(call gds_merge,$(SPARE_TRIAL)/v1.4/final/$(DESIGN))
+	signoff run signoff/$(DESIGN).toml -D build=$(SPARE_TRIAL) --only equiv,structure,crossings,constrained \
+	  -j $(THREADS) --out $(SPARE_TRIAL)/signoff > $(SPARE_TRIAL)/signoff.log 2>&1 || { tail -20 $(SPARE_TRIAL)/signoff.log; exit 1; }
+	grep -v '^  ' $(SPARE_TRIAL)/signoff.log
+	$(MAKE) --no-print-directory scan-sim BUILD=$(SPARE_TRIAL)/v1.4 SCAN_LISTING=$(SPARE_TRIAL)/v1.4/final/chains.txt \
+	  SCAN_NETLIST=$(SPARE_TRIAL)/v1.4/final/$(DESIGN).v -o $(SPARE_TRIAL)/v1.4/scan_chains/$(DESIGN).odb
 
 .PHONY: spare-report spare-report-fault
 

@@ -203,7 +203,6 @@ dict for {region counts} $plan {
       incr number
     }
   }
-  dict set next_number $region $number
 }
 
 # ------------------------------------------------------------------------------
@@ -435,8 +434,9 @@ close $listing
 # ------------------------------------------------------------------------------
 
 # Every other spare input is tied: gate inputs and D low, resets high. Pins
-# are taken in rows of 30 um and along each row, six to a tie cell, so that
-# each tie can take two more inputs of cells that a later change frees.
+# are taken in rows of 30 um and along each row, at most six to a tie cell,
+# so that each tie can take two more inputs of cells that a later change
+# frees.
 proc tie_pins {inst} {
   set pins {}
   set master [[$inst getMaster] getName]
@@ -467,7 +467,8 @@ foreach inst $spares {
   }
 }
 set band [dbu 30]
-set tie_load [expr {$tie_fanout - 2}]
+set tie_load  [expr {$tie_fanout - 2}]
+set tie_reach [dbu 60]
 set tie_cells {}
 dict for {region pins} $by_region {
   foreach level {tielo tiehi} {
@@ -477,9 +478,22 @@ dict for {region pins} $by_region {
     }]
     set group_pins [lsort -integer -index 1 $group_pins]
     set group_pins [lsort -integer -index 3 $group_pins]
-    set number [dict get $next_number $region]
-    for {set first 0} {$first < [llength $group_pins]} {incr first $tie_load} {
-      set group [lrange $group_pins $first [expr {$first + $tie_load - 1}]]
+    # A group stays within one row and 60 um along it, or a tie would sit
+    # between far pins.
+    set groups {}
+    set group {}
+    foreach pin $group_pins {
+      if {[llength $group] && ([llength $group] >= $tie_load || [lindex $pin 3] != [lindex $group end 3] ||
+                               [lindex $pin 1] - [lindex $group 0 1] > $tie_reach)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $pin
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+    foreach group $groups {
       set sx 0
       set sy 0
       foreach pin $group {

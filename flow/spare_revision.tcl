@@ -48,6 +48,26 @@ proc driver_of {net} {
   return ""
 }
 
+# A pin's own place: a memory's pins lie far from its origin.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  return [[$iterm getInst] getLocation]
+}
+
+proc centre {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    incr sx $x
+    incr sy $y
+  }
+  list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+}
+
 # Tie nets by level, with their driver's place
 set tie_nets {tielo {} tiehi {}}
 foreach net [$block getNets] {
@@ -133,6 +153,7 @@ proc join_pin {iterm name} {
 # ------------------------------------------------------------------------------
 
 set cells {}
+set inverted {}
 set flops {}
 set freed {}
 set pins {}
@@ -144,6 +165,8 @@ foreach line [split [read $in] \n] {
     flop  { lappend flops [lrange $line 1 end] }
     free  { lappend freed [lrange $line 1 end] }
     pin   { lappend pins [lrange $line 1 end] }
+    reuse { lappend pins [lrange $line 1 end] }
+    reuse_inverted { lappend inverted [lrange $line 1 end] }
     default { error "unknown edit: $line" }
   }
 }
@@ -242,6 +265,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 set bound {}
+set wanted_distance {}
 foreach record $cells {
   lassign $record id master conns
   if {![dict exists $wanted $id]} {
@@ -264,9 +288,7 @@ foreach record $cells {
   foreach {pin name} $conns {
     join_pin [$best findITerm $pin] $name
   }
-  lappend bound $best
-  puts $report [format "gate %s %s on %s, %.1f um from its wanted place" $id $master [$best getName] \
-    [um $best_distance]]
+  dict set bound $id $best
 }
 
 # ------------------------------------------------------------------------------
@@ -322,7 +344,7 @@ proc rebind {from to} {
 set moves 0
 for {set pass 0} {$pass < 6} {incr pass} {
   set moved_now 0
-  foreach gate $bound {
+  dict for {id gate} $bound {
     set master [[$gate getMaster] getName]
     set here [$gate getLocation]
     set nearest [lsort -real -index 0 [lmap spare [dict get $free $master] {
@@ -344,7 +366,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
       rebind $gate $best
       dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
       dict lappend free $master $gate
-      set bound [lmap item $bound {expr {$item eq $gate ? $best : $item}}]
+      dict set bound $id $best
       incr moved_now
     }
   }
@@ -352,13 +374,42 @@ for {set pass 0} {$pass < 6} {incr pass} {
   if {!$moved_now} break
 }
 puts "spare_revision: $moves gate moves to shorten wires in $pass passes"
+foreach record $cells {
+  lassign $record id master conns
+  set gate [dict get $bound $id]
+  puts $report [format "gate %s %s on %s, %.1f um from its wanted place" $id $master [$gate getName] \
+    [um [distance [dict get $wanted $id] [$gate getLocation]]]]
+}
 
 # ------------------------------------------------------------------------------
 # Cells that the change frees
 # ------------------------------------------------------------------------------
 
 # They stay in place with their inputs tied and their outputs open, and
-# count as spares left.
+# count as spares left. The loads that each one reached, through the other
+# freed cells, are kept, so that a freed buffer can serve its old loads
+# again in the trees below.
+set freed_names [lmap record $freed {lindex $record 0}]
+set home {}
+proc reached {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [sinks_of [$iterm getNet]] {
+      set other [$sink getInst]
+      if {[$other getName] in $::freed_names} {
+        lappend loads {*}[reached $other]
+      } else {
+        lappend loads "[$other getName]/[[$sink getMTerm] getName]"
+      }
+    }
+  }
+  return $loads
+}
+foreach name $freed_names {
+  dict set home $name [reached [$block findInst $name]]
+}
+
 foreach record $freed {
   lassign $record name master
   set inst [$block findInst $name]
@@ -380,6 +431,39 @@ foreach record $freed {
 # Pins of kept cells
 # ------------------------------------------------------------------------------
 
+# Besides the update's own, a buffer tree that the update removes but that
+# can serve its loads on the new net again is kept, and its first cells take
+# the new net (scripts/spare_patch.py, reuse records).
+
+# A kept tree whose loads see the old net inverted takes the new net through
+# a free spare inverter, one for each net, beside the trees' first cells.
+set by_net {}
+foreach record $inverted {
+  lassign $record name pin net
+  dict lappend by_net $net [list $name $pin]
+}
+dict for {net members} $by_net {
+  set firsts [lmap member $members {[$block findInst [lindex $member 0]] findITerm [lindex $member 1]}]
+  set here [centre $firsts]
+  set best ""
+  set best_distance Inf
+  foreach spare [dict get $free sg13g2_inv_1] {
+    set d [distance $here [$spare getLocation]]
+    if {$d < $best_distance} {
+      set best_distance $d
+      set best $spare
+    }
+  }
+  dict set free sg13g2_inv_1 [lsearch -all -inline -not -exact [dict get $free sg13g2_inv_1] $best]
+  join_pin [$best findITerm A] $net
+  join_pin [$best findITerm Y] ${net}_inverted
+  foreach member $members {
+    lappend pins [list {*}$member ${net}_inverted]
+  }
+  puts $report [format "inverter %s for the kept trees of %s, %.1f um from their first cells" [$best getName] $net \
+    [um $best_distance]]
+}
+
 foreach record $pins {
   lassign $record name pin net
   set inst [$block findInst $name]
@@ -397,9 +481,11 @@ close $report
 
 # A spare gate is weak, and the netlist update drops the buffer trees of the
 # nets that it drives, such as the row address into both bank stacks. Each
-# net of the patch whose loads lie far apart, or are too many, gets a tree of
-# free buffers. Freed cells of the update count as free.
-set buffer_masters {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+# net of the patch whose pins lie far apart, or whose loads are too many,
+# gets a tree of free buffers. Freed cells of the update count as free.
+# The smallest buffer was seen to load its output over the capacitance
+# limit on a branch of the row address, so it is not taken.
+set buffer_masters {sg13g2_buf_4 sg13g2_buf_2}
 set spread_limit [dbu 300]
 
 proc free_buffers {} {
@@ -415,46 +501,49 @@ proc free_buffers {} {
   return $pool
 }
 
-proc take_buffer {place pool_name} {
+proc take_buffer {place pool_name {loads {}}} {
   upvar $pool_name pool
   set best ""
   set best_distance Inf
-  foreach master $::buffer_masters {
-    foreach inst $pool {
-      if {[[$inst getMaster] getName] ne $master} continue
-      set d [distance $place [$inst getLocation]]
-      if {$d < $best_distance} {
-        set best_distance $d
-        set best $inst
+
+  # A freed buffer that reached most of these loads before
+  set names [lmap load $loads {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}]
+  set best_shared 0
+  foreach inst $pool {
+    if {![dict exists $::home [$inst getName]]} continue
+    set shared 0
+    foreach name [dict get $::home [$inst getName]] {
+      if {$name in $names} {
+        incr shared
       }
     }
-    if {$best ne "" && $best_distance < [dbu 150]} break
+    set d [distance $place [$inst getLocation]]
+    if {$shared > $best_shared || ($shared && $shared == $best_shared && $d < $best_distance)} {
+      set best_shared $shared
+      set best_distance $d
+      set best $inst
+    }
+  }
+
+  # Else the nearest, the larger buffer within reach first
+  if {$best eq ""} {
+    foreach master $::buffer_masters {
+      foreach inst $pool {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set d [distance $place [$inst getLocation]]
+        if {$d < $best_distance} {
+          set best_distance $d
+          set best $inst
+        }
+      }
+      if {$best ne "" && $best_distance < [dbu 150]} break
+    }
   }
   if {$best eq ""} {
     error "no free buffer left"
   }
   set pool [lsearch -all -inline -not -exact $pool $best]
   return $best
-}
-
-# A pin's own place: a memory's pins lie far from its origin.
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {$found} {
-    return [list $x $y]
-  }
-  return [[$iterm getInst] getLocation]
-}
-
-proc centre {iterms} {
-  set sx 0
-  set sy 0
-  foreach iterm $iterms {
-    lassign [pin_xy $iterm] x y
-    incr sx $x
-    incr sy $y
-  }
-  list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
 }
 
 set tree_report [open $reports/spare_buffers.rpt w]
@@ -478,9 +567,12 @@ proc span_of {iterms} {
        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc branch {source sinks name pool_name depth} {
+proc branch {source sinks name pool_name depth {place ""}} {
   upvar $pool_name pool
-  set buffer [take_buffer [centre $sinks] pool]
+  if {$place eq ""} {
+    set place [centre $sinks]
+  }
+  set buffer [take_buffer $place pool $sinks]
   set net [odb::dbNet_create [ord::get_db_block] $name]
   [$buffer findITerm A] disconnect
   [$buffer findITerm X] disconnect
@@ -512,18 +604,19 @@ proc split_loads {net sinks pool_name depth} {
   }
 }
 
-set group_size  4
-set group_limit [dbu 150]
+set group_size  6
+set group_limit [dbu 250]
 set tree_count 0
 foreach net $patch_nets {
   set sinks [sinks_of $net]
-  lassign [span_of $sinks] width height
+  lassign [span_of [concat $sinks [list [driver_of $net]]]] width height
   if {[llength $sinks] <= $cts_cluster_size && $width + $height <= $spread_limit} continue
   foreach sink $sinks {
     $sink disconnect
   }
+  # The root buffer goes beside the weak gate, to drive the long wires.
   puts $tree_report [$net getName]
-  branch $net $sinks [$net getName]_root pool 1
+  branch $net $sinks [$net getName]_root pool 1 [[[driver_of $net] getInst] getLocation]
   incr tree_count
 }
 # Nets of the layout that the patch loads over the fanout limit: the

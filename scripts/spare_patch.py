@@ -14,7 +14,7 @@ Usage:
   spare_patch.py logic --diff DIFF.txt --liberty CELLS.lib --module NAME
                  --out PATCH.v --ports PORTS.txt [--within X0 Y0 X1 Y1]
   spare_patch.py edits --diff DIFF.txt --liberty CELLS.lib --mapped MAPPED.v
-                 --ports PORTS.txt --out EDITS.txt
+                 --ports PORTS.txt --base LAYOUT.v --out EDITS.txt
 """
 
 import argparse
@@ -264,18 +264,94 @@ def write_edits(args):
         x, y = cell['at']
         lines.append(f'flop {tcl_item(name)} {cell["master"]} {x} {y} '
                      f'{{{" ".join(tcl_item(word) for word in conns)}}}')
+    kept, moved_pins, reuses = reused_trees(args.base, removed, pins)
+    for net, cell, inverted in reuses:
+        kind = 'reuse_inverted' if inverted else 'reuse'
+        lines.append(f'{kind} {tcl_item(cell)} A {tcl_item(renamed.get(net, net))}')
     for name, master in removed:
-        if not SPARE.match(name):
+        if not SPARE.match(name) and plain(name) not in kept:
             lines.append(f'free {tcl_item(name)} {master}')
     for inst, pin, old, new in pins:
-        if SPARE.match(inst) or pin in KEPT_FLOP_PINS:
+        if SPARE.match(inst) or pin in KEPT_FLOP_PINS or (plain(inst), pin) in moved_pins:
             continue
         lines.append(f'pin {tcl_item(inst)} {pin} {tcl_item(renamed.get(new, new))}')
     open(args.out, 'w').write('\n'.join(lines) + '\n')
     counts = collections.Counter(master for master, _, _ in cells)
     print(f'spare_patch: {len(cells)} mapped cells ({", ".join(f"{n} {m}" for m, n in sorted(counts.items()))}), '
           f'{len(flops)} registers, {sum(1 for line in lines if line.startswith("free"))} cells freed, '
-          f'{sum(1 for line in lines if line.startswith("pin"))} pins reconnected')
+          f'{sum(1 for line in lines if line.startswith("pin"))} pins reconnected, '
+          f'{len(reuses)} buffer trees kept ({sum(1 for reuse in reuses if reuse[2])} behind an inverter)')
+
+
+def plain(name):
+    return name.strip().lstrip('\\').replace('\\', '')
+
+
+def reused_trees(base_path, removed, pins):
+    """Buffer trees that the update removes and that can serve again.
+
+    A tree of removed buffers and inverters whose loads all move to one new
+    net, each through the same parity of inversions, is kept whole: its
+    first cell takes the new net in place of the old one, or the new net
+    inverted where the parity is odd. Returns the kept cells, the load pins
+    that then stay, and (net, cell, inverted) triples.
+    """
+    if not base_path:
+        return set(), set(), []
+    _, instances = read_netlist(base_path)
+    cells = {plain(name): (master, {pin: plain(net) for pin, net in conns.items()})
+             for master, name, conns in instances}
+    gone = {plain(name) for name, _ in removed}
+    loads = collections.defaultdict(list)
+    for name, (master, conns) in cells.items():
+        for pin, net in conns.items():
+            if pin not in ('X', 'Y', 'Q', 'Q_N', 'L_HI', 'L_LO'):
+                loads[net].append((name, pin))
+    target = {(plain(inst), pin): new for inst, pin, old, new in pins}
+    gone_outputs = {cells[name][1].get('X') or cells[name][1].get('Y') for name in gone if name in cells}
+
+    kept, moved_pins, reuses = set(), set(), []
+    for first in sorted(gone):
+        master, conns = cells.get(first, (None, {}))
+        if master is None or 'A' not in conns or conns['A'] in gone_outputs:
+            continue
+        tree, leaves, stack = set(), [], [(first, 0)]
+        while stack:
+            name, inversions = stack.pop()
+            tree.add(name)
+            master, conns = cells[name]
+            inversions += 'inv' in master
+            output = conns.get('X') or conns.get('Y')
+            for load, pin in loads.get(output, []):
+                if load in gone:
+                    stack.append((load, inversions))
+                else:
+                    leaves.append(((load, pin), inversions % 2))
+        nets = {target.get(leaf) for leaf, _ in leaves}
+        parities = {parity for _, parity in leaves}
+        if len(nets) != 1 or None in nets or len(parities) != 1:
+            continue
+        kept |= tree
+        moved_pins |= {leaf for leaf, _ in leaves}
+        reuses.append((nets.pop(), first, parities.pop()))
+    return kept, moved_pins, reuses
+
+
+def read_netlist(path):
+    text = open(path).read()
+    instances = []
+    for master, name, body in re.findall(r'^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', text, re.S | re.M):
+        conns = dict(re.findall(r'\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]:.$]+)\s*\)', body))
+        # A memory's buses are written as concatenations, most significant
+        # bit first.
+        for pin, items in re.findall(r'\.(\w+)\s*\(\s*\{(.*?)\}\s*\)', body, re.S):
+            bits = [item.strip() for item in items.split(',')]
+            for index, net in enumerate(reversed(bits)):
+                conns[f'{pin}[{index}]'] = net
+        instances.append((master, name, conns))
+    if not instances:
+        fail(f'no cells read from {path}')
+    return text, instances
 
 
 def tcl_item(word):
@@ -291,6 +367,7 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--ports', required=True)
     parser.add_argument('--mapped')
+    parser.add_argument('--base', help='edits: netlist of the layout, for buffer trees that can serve again')
     parser.add_argument('--within', nargs=4, type=float, metavar=('X0', 'Y0', 'X1', 'Y1'),
                         help='logic: only the gates that the update placed in this box, um')
     args = parser.parse_args()

@@ -325,7 +325,7 @@ eco-signoff: eco-layout
 .PHONY: spare-dry-run spare-layout spare-revision
 
 # Base 1.4 is the routed release 1.3 base with the spare cells of the plan
-# added (floorplan notes, section Spare cells). The edge clamp revision 1.4
+# added (floorplan document, section 6). The edge clamp revision 1.4
 # is the revision's release 1.3 netlist as a netlist update of base 1.4,
 # recorded but not kept, with its gates mapped onto the spare types and
 # carried out by rewiring spares in metal and vias only.
@@ -930,5 +930,5 @@ ci:
 	  --out $(BUILD)/signoff/ci_early > $(BUILD)/ci/early.log 2>&1 || { tail -20 $(BUILD)/ci/early.log; exit 1; }
 	$(call signoff_verdict,$(BUILD)/ci/early.log)
 	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist
-	$(MAKE) --no-print-directory crossing-sim crossing-sim-fault
+	$(MAKE) --no-print-directory crossing-sim crossing-sim-fault bench-fault
 	$(MAKE) --no-print-directory eco-bench

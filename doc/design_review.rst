@@ -11,8 +11,9 @@ case worked through the plan. A second set of cases (S1 to S3) came from a
 later reading of the plan and the requirements, S4 and S5 from a reading of
 the RTL against the interface document before release 1.0, and S6, the
 mirror of S4, from the reset-domain crossing rule written for release 1.2,
-and S7 to S9 from a simulation of the APB register file and the command
-receiver alone at the real clock periods after release 1.2. No
+S7 to S9 from a simulation of the APB register file and the command
+receiver alone at the real clock periods after release 1.2, and R10 to R13
+from a review of the plan for the spare cells of release 1.4. No
 requirement was eased for any finding. The column *Covered by* names the
 testbench run (section 3 of the testbench notes) or the layout run
 (``runs/``) that shows the fix.
@@ -103,4 +104,23 @@ S8   A transfer held over a presetn pulse takes       medium   Fixed in release 
 S9   A write made while the core is in reset is sent  low      Fixed in release 1.3 (documentation). A write's point  crossing testbench (write made in
      up to 12 pclk cycles after rst_n rises, but the           is counted from the later of its ready cycle and the   core reset, presetn around the
      outcome table counts from its ready cycle only            rise of rst_n (interface 9)                            rise of rst_n)
+R10  A spare flop with a tied clock pin is an         high     Each spare flop sits on an ungated leaf of its own     run r20 (trial of one spare of each
+     unclocked register, and the ungated clk leaves            clock within the fanout limit, with a new leaf buffer  kind: constrained, frozen, scan
+     with room lie 520 to 670 um from the window               where none has room, named in base 1.4's clock tree    shift; base 1.4: 5 new leaf
+     logic                                                     exception; the revision adds no sink (floorplan 6.3)   buffers, clock tree frozen against
+                                                                                                                      1.3 but for spare cells); release
+                                                                                                                      run r21 (both revisions)
+R11  The window's limit flops have no reset in the    high     Each new register keeps its RTL register's reset:      release run r21 (the revision's
+     RTL, while every flop of the kit has a reset              the limit flops keep the spare's reset pin tied high,  equivalence proof and sign-off);
+     pin                                                       the others join their reset tree (revisions 9)         run r20 (``spares_used.rpt``)
+R12  The spare mix was taken from a change measured   medium   Mix from a dry run of the revision's release 1.3       run r20 (``make spare-dry-run``:
+     on an older base                                          netlist update on the base 1.3 layout, by type, clock  105 gates and 9 flops in the
+                                                               and reset; region b holds the change's own pclk and    window part, 5 gates and 2 flops
+                                                               clk flops on top of its reserve; the used flops'       beside the APB registers); release
+                                                               outputs carry the registers' names (floorplan 6.1)     run r21 (the revision's crossings)
+R13  A spare count checked against the base's         medium   A least free count per region and revision, with       ``make spare-report`` in release
+     figures fails on the revision                             freed cells counted as spares left (floorplan 6.4)     run r21 (passes on both layouts);
+                                                                                                                      ``make spare-report-fault`` (a copy
+                                                                                                                      of base 1.4 without region b's
+                                                                                                                      spares fails)
 ==== ================================================ ======== ===================================================== ====================================

@@ -119,3 +119,155 @@ so that they see their clock about 0.5 ns early. This gives the hold time
 that the macros need on their address and data pins (0.85 to 1.0 ns at the
 slow corner) and helps the read capture registers, which take the macro
 output in the next cycle.
+
+6. Spare cells
+==============
+
+Base 1.4 carries spare cells placed by plan, so that a late change can be
+made in metal and vias alone. The edge clamp revision 1.4 is such a change
+(revisions and layout ECOs, section 9). The plan is ``flow/spares.txt``, which the base 1.4
+stage reads, and ``make spare-report`` checks each layout against it.
+
+6.1 Dry run
+-----------
+
+The mix is taken from the change that the spares must carry first: the edge
+clamp revision's release 1.3 netlist as a netlist update of the routed base
+1.3 layout, recorded and not kept (``make spare-dry-run``, run r20). The
+update adds 114 cells, removes 44 buffers and inverters of the row address
+trees and moves 43 memory address pins to new nets. The following table
+gives its registers by clock and reset.
+
+============================================= ====== =============== ==========
+Register                                      Clock  Reset           Part
+============================================= ====== =============== ==========
+``u_window.search_edges[3:0]``                clk    none            window
+``u_window.coarse_edges[3:0]``                clk    none            window
+``u_sequencer.u_frame.mb_edge_clamp``         clk    core            window
+``u_sequencer.u_receiver.edge_clamp``         clk    core            APB side
+``u_sequencer.u_registers.config_edge_clamp`` pclk   APB             APB side
+============================================= ====== =============== ==========
+
+The held CONTROL bit and its clk copies have no load in the base, so
+synthesis removes them there, and the change needs flops of both clocks
+beside the APB register file. The 95 gates of the update, split by the
+places that it gives them and mapped by synthesis onto the spare types,
+make the following table.
+
+============ ============ ==========
+Spare type   Window part  APB side
+============ ============ ==========
+AOI21        10
+AOI22        12
+INV          26           1
+NAND2        16
+NAND3        11
+NOR2         21
+OAI21        5            4
+XNOR2        3
+XOR2         1
+Total        105          5
+============ ============ ==========
+
+The release 1.1 ECO of the revision also needed 34 buffers for slew and
+fanout and 40 for setup (revisions and layout ECOs, section 6), and the crossing changes of
+releases 1.2 and 1.3 took 21 and 6 cells.
+
+6.2 Regions and types
+---------------------
+
+The spare types are NAND2, NAND3, NOR2, INV, AOI21, OAI21, AOI22, MUX2, XOR2
+and XNOR2 at the smallest drive, buffers at two drives, a delay cell, the
+design's scan flop and the antenna diode. Region a lies in the spine beside
+the window unit's bank address logic (80% of its cells) and beside the
+coarse search's row logic below the coarse memory (20%), outside the bank
+channels. It holds twice the window part by type and twice its nine flops,
+and 74 buffers and delay cells for repair. Region b lies beside the APB
+register file and the command receiver and holds the APB side's cells and
+flops with a reserve for a crossing change of release 1.2's size. Region c
+is a grid over the rest of the core, off the memories, with at least 1% of
+the base's 71,155 cells. The following table gives the planned count by
+type and region.
+
+===================== ====== ====== ======
+Type                  a      b      c
+===================== ====== ====== ======
+sg13g2_nand2_1        32     6      120
+sg13g2_nand3_1        22     2      30
+sg13g2_nor2_1         42     6      120
+sg13g2_inv_1          52     6      120
+sg13g2_a21oi_1        20     4      60
+sg13g2_o21ai_1        10     8      60
+sg13g2_a22oi_1        24     2      30
+sg13g2_mux2_1         4      2      30
+sg13g2_xor2_1         4      2      20
+sg13g2_xnor2_1        6      2      20
+sg13g2_buf_2          40     4      40
+sg13g2_buf_4          20     2      20
+sg13g2_dlygate4sd3_1  14     4      20
+sg13g2_sdfrbpq_1      18     8      30
+sg13g2_antennanp      8      4
+Total                 316    62     720
+===================== ====== ====== ======
+
+The 1,098 spares take 12,955 um2, their 865 tie cells 6,278 um2 and the five
+new leaf buffers 103 um2, 19,336 um2 in all. Utilization of the core,
+memories included, goes from 54.3% to 54.7% (run r20). Every release 1.3
+cell keeps its place, and fill gives way where a spare goes.
+
+The following picture gives the spares of base 1.4 in run r20, drawn by
+``scripts/spare_picture.py`` (``make spare-pictures``): region a in red,
+region b in green and region c in blue, with the plan's boxes outlined,
+tie cells as smaller marks of their region's colour and the new clock leaf
+buffers as black squares, over the standard-cell density in grey and the
+memories in light blue.
+
+.. image:: spares_base.png
+   :width: 600
+
+6.3 Spare flops, ties and antennas
+----------------------------------
+
+A spare flop with a tied clock pin is an unclocked register to the timing
+checks, so every spare flop sits on an ungated leaf of its own clock within
+the fanout limit of 8. No clk leaf near region a has room, so its 18 flops
+are on three new leaf buffers on the nearest parent nets with room. Region
+b's four pclk flops are on a new leaf buffer beside the APB register file,
+and its four clk flops on another. Region c's 30 flops sit beside 30 clk
+leaves with room, chosen evenly over the core. Each new leaf buffer has the
+master of the leaves beside it.
+
+Every spare flop is threaded into a scan chain in front of the nearest
+chained register of its clock, so that the revision rewires no chain. The
+chains grow from 1,798 or 1,799 flops to 1,798 to 1,817 on clk and from 139
+to 143 on pclk.
+
+A spare gate has its inputs tied low, a spare flop its D low and its reset
+high, and its other pins on the clock, scan enable and chain. Outputs are
+open. Tie cells take at most six pins each, within one row and 60 um, so
+that every tie can take two more pins of cells that a later change frees.
+Names say spare and region: ``spare_a_17``, ``spare_a_tie_3`` and
+``spare_a_leaf_0``.
+
+A metal-only change can add no diode. The router's antenna repair inserts
+layer jumpers, which need no cell, and the revision's long new nets were
+repaired that way (revisions and layout ECOs, section 9). Regions a and b also hold 12
+antenna diodes for a net that jumpers cannot mend.
+
+6.4 Least free spares
+---------------------
+
+The spare report (``scripts/spare_report.py``) fails a layout in which a
+region holds fewer free spares than the following minimum, or in which a
+spare input floats. A cell that a change frees counts as a spare left. The
+revision's minimum for region a leaves a change of the window part's size
+(section 6.1) once more, that for region b the crossing reserve, and that
+for region c what the row address branches at the bank stacks take.
+
+====== ======= ========
+Region Base    Revision
+====== ======= ========
+a      316     160
+b      62      45
+c      720     680
+====== ======= ========

@@ -654,6 +654,13 @@ Answer decode                   -      -                        -     A transfer
                                                                       answers with PSLVERR
 =============================== ====== ======================== ===== ===============================================
 
+Release 1.4 changes no register or gate of either revision. The base
+gains spare cells, among them 56 spare flops threaded into the chains
+(floorplan document, section 6), and the edge clamp revision carries its
+release 1.3 logic on those spares. Its eleven registers of the table in the
+revisions and layout ECOs (section 9) sit on spare flops whose output nets carry the
+registers' names.
+
 7.3 Floorplan
 -------------
 

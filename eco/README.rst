@@ -278,3 +278,101 @@ The cells added are the gates of the new transfer condition and of the
 PSLVERR term and one repair buffer, and the removed cell is the gate of the
 old transfer condition. ``config_pending`` keeps its place and chain, with its reset
 pin moved to the APB reset net. Every scan chain is that of release 1.2.
+
+9. Release 1.4
+==============
+
+Release 1.4 changes no function. Both revisions keep the release 1.3 RTL.
+The base gains spare cells placed by plan (floorplan document, section 6), and
+the edge clamp revision is built from that base by changing metal and vias
+only, so that the two revisions share every base layer and the choice
+between them can wait for the metal masks.
+
+Base 1.4 is made by ``flow/spare_base.tcl`` on the routed release 1.3 base
+in ``build/v1.3/final``. The stage places the spares of the plan in the free
+sites of their regions with every release 1.3 cell locked, puts the spare
+flops on clock leaves and in the scan chains, ties the spare inputs, routes
+the changed nets and fills the rows again. ``changes.rpt`` lists every cell
+added and every fill cell removed, ``spare_clocks.rpt`` each spare flop's
+leaf and each new leaf buffer with its reason, and ``spare_chains.rpt`` each
+spare flop's place in its chain. The sign-off configuration of the base
+compares base 1.4 with the release 1.3 base, with the spare cells named as
+the only exception (``[frozen]``).
+
+The revision is made in five steps, each a make rule under
+``build/clamp/v1.4/layout``:
+
+1. ``scripts/eco_netlist.py`` gives the revision's release 1.3 netlist the
+   scan of base 1.4, as for a functional ECO.
+2. ``flow/netlist_diff.tcl`` has base 1.4 take on that netlist as the
+   functional ECO stage would, and records the cells that the update adds
+   and removes, the pins of kept cells that it moves, and every pin of each
+   net that an added cell touches. Nothing of that session is kept.
+3. ``scripts/spare_patch.py logic`` writes the added gates as a module of
+   assignments, with the nets that they share with the layout as ports.
+   Synthesis maps it onto the spare types alone.
+4. ``scripts/spare_patch.py edits`` joins the mapped gates, the new
+   registers, the removed cells and the moved pins into an edit list. A
+   buffer tree that the update removes is kept whole where all its loads
+   move to one new net with one parity, and is then driven by the new net,
+   or by the new net through a spare inverter.
+5. ``flow/spare_revision.tcl`` carries out the list on base 1.4. Each new
+   register takes the free spare flop of its clock nearest to where the
+   update placed it, and its output net takes the register's name. The
+   window's limit flops keep the spare's reset pin tied high, as their RTL
+   has no reset, and the others join the nearest net of their reset tree
+   with room. Each gate takes the nearest free spare of its type to the
+   cells on its nets, and a pass then moves gates between free spares of
+   their type to shorten their nets. Nets of the patch whose pins lie over
+   300 um apart, or that load a net of the layout over the fanout limit,
+   get trees of free spare buffers. Every cell is then locked and the
+   changed nets are routed. The stage stops if any cell was added, removed,
+   moved or resized.
+
+The sign-off configuration of the revision compares it with base 1.4
+(``[frozen]``: ports, pins, pin order, outline, placement, base layers and
+clock tree, and the TopMetal1 and TopVia1 layers) and bounds cells added,
+removed, moved and resized together at 0. The following table gives both
+stages in the layout run r20 (the stage logs and reports).
+
+=================================== ======================= =======================
+Figure                              Base 1.4                Revision 1.4
+=================================== ======================= =======================
+Spare cells                         1,098 added             163 used
+Tie cells, leaf buffers             865, 5 added            none added
+Cells moved, resized or removed     0                       0
+Fill cells removed                  8,824                   0
+Gates on spares                                             107, plus 42 buffers
+                                                            and 3 inverters
+New registers on spare flops                                11
+Row address trees kept                                      16 (44 cells)
+Antenna jumpers of the router       1                       6
+Setup / hold slack after the stage  +1.201 / +0.068 ns      +1.121 / +0.068 ns
+=================================== ======================= =======================
+
+The following picture gives the revision on base 1.4 in run r20, drawn by
+``scripts/spare_picture.py`` (``make spare-pictures``): used spare gates in
+red and used spare flops in magenta, free spares in grey, and the routed
+wires of the nets that the revision adds or changes in orange, those of
+tie nets thinner and paler. The long wires are the row address trees'
+roots to both bank stacks and the coarse search's row logic.
+
+.. image:: ../doc/spares_revision.png
+   :width: 600
+
+The following table lists the targets.
+
+============== =====================================================================
+Target         Function
+============== =====================================================================
+start-layout   The release 1.1, 1.2 and 1.3 layouts of both revisions, checked
+               against their checksums
+fix-layout     Base 1.4 in build/v1.4, with GDS, views and clock report
+eco-layout     Revision 1.4 in build/clamp/v1.4
+fix-equiv      Equivalence of base 1.4's routed netlist with rtl/
+eco-equiv      Equivalence of revision 1.4's routed netlist with its RTL
+spare-report   Spares by type and region, used and left, in both layouts
+spare-dry-run  The revision's netlist update on the base 1.3 layout, mapped by part
+spare-trial    One spare of each kind through the sign-off's logic checks
+spare-pictures Pictures of base 1.4's spares and of the revision's wiring
+============== =====================================================================

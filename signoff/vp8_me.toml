@@ -29,4 +29,14 @@ layers = ["TopMetal1", "TopVia1"]
 except = ["spare_*"]
 reason = "the spare cells of the plan, their tie cells and the leaf buffers of spare flops are added (the stage lists them in build/v1.4/final/changes.rpt and spare_clocks.rpt); fill gives way where a spare goes"
 
+# ------------------------------------------------------------------------------
+# Targets of base 1.4
+# ------------------------------------------------------------------------------
+
+# No release 1.3 cell is removed, moved or resized; fill is not counted.
+[[goal]]
+figure = "base_cells_changed"
+value  = "cells_removed + cells_moved + cells_resized"
+max    = 0
+
 # Modes, macros, scan, power, crossings and allowed structure: vp8_me.common.toml

@@ -23,3 +23,4 @@ r18_crossing_fix_eco,"ECO stage of release 1.3 on both release 1.2 layouts, 85dd
 r19_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkout of a83fc25 beside the locked limits, base and revision in one run",release 1.3: ECO on both release 1.2 layouts and whole sign-off of vp8_me and vp8_me_eco (SIGNOFF PASS both),1.079 / 0.903,0.0,0.048,0,0 (main rules; extra rules last in r08 and r09),"6 / 6 cells added or moved, 1360500 / 1362600 um2 cells"
 r20_spare_cells,"base 1.4 and metal-only revision 1.4 on the r18 build of release 1.3, 5a87339 to 3ba90e5, with sign-off groups logic, timing, layout and decks (main DRC rules)",release 1.4 layouts of both revisions with sign-off groups,1.078 / 0.657,0.0,0.049,0 (after the stages),0 (main rules),"1968 / 0 cells added, 0 / 0 moved, removed or resized; 1379800 um2 cells"
 r21_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkout of 81737dc beside the locked limits, base and revision in one run",release 1.4: spares on the release 1.3 base and the metal-only revision; whole sign-off of vp8_me and vp8_me_eco (SIGNOFF PASS both),1.078 / 0.657,0.0,0.049,0,0 (main rules; extra rules last in r08 and r09),"1968 / 0 cells added, 0 / 0 moved, removed or resized, 1379800 / 1379800 um2 cells"
+r22_power_breakdown,"scripts/power_breakdown.py on the sign-off output of both revisions in r21 (81737dc), before any RTL change",power breakdown of release 1.4: 104.4 / 104.4 mW by the command; 111.0 / 111.1 mW counted estimate,,,,,,

@@ -35,16 +35,6 @@ define layout_stage
 	  -log $(BUILD)/$(1)/$(1).log flow/$(2).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
-# Functional ECO of a revision on a routed layout. $(1): the revision's build
-# folder, $(2): folder of the routed layout that it starts from, $(3): that
-# layout's scan chain listing
-define revision_stage
-	mkdir -p $(1)/final
-	BUILD_DIR=$(BUILD) REVISION_DIR=$(1) START_DIR=$(2) START_CHAINS=$(3) LAYOUT_HOOKS=tools/hooks \
-	  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
-	  -log $(1)/final/revision_eco.log flow/revision_eco.tcl > /dev/null 2>&1 || { tail -20 $(1)/final/revision_eco.log; exit 1; }
-endef
-
 # A layout script with settings of its own. $(1): script under flow/, $(2):
 # log, $(3): environment settings
 define layout_script
@@ -103,6 +93,26 @@ define simulate
 	  $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --cache $(2)/cache \
 	    -notimingchecks --timescale 1ns/1ps -y $(1) +libext+.v $(SIM_MODELS) \
 	    tb/vp8_me_tb.sv --top vp8_me_tb $$(echo "+$$run" | sed 's/,/ +/g') > $(2)/$$run.log 2>&1; \
+	  result=$$(tail -1 $(2)/$$run.log); \
+	  echo "$$run: $$result"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+endef
+
+# The bench with the output trace beside it as a second top. Each run writes
+# its trace to the log folder, and passes only when its last line is BENCH
+# PASS, as in simulate.
+# $(1): RTL folder, $(2): log and trace folder, $(3): name of a list of runs
+define simulate_trace
+	mkdir -p $(2)
+	status=0; \
+	for run in $($(3)); do \
+	  rm -f $(2)/$$run.trace; \
+	  $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --cache $(2)/cache \
+	    -notimingchecks --timescale 1ns/1ps -y $(1) +libext+.v $(SIM_MODELS) \
+	    tb/vp8_me_tb.sv tb/output_trace.sv --top vp8_me_tb --top output_trace \
+	    $$(echo "+$$run" | sed 's/,/ +/g') +trace=$(2)/$$run.trace > $(2)/$$run.log 2>&1; \
 	  result=$$(tail -1 $(2)/$$run.log); \
 	  echo "$$run: $$result"; \
 	  [ "$$result" = "BENCH PASS" ] || status=1; \

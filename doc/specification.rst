@@ -661,8 +661,71 @@ release 1.3 logic on those spares. Its eleven registers of the table in the
 revisions and layout ECOs (section 9) sit on spare flops whose output nets carry the
 registers' names.
 
+Release 2.0 changes no register of this section. Its clock gates and bank
+read enables (section 8) lie in the core clock domain, outside the
+crossings.
+
 7.3 Floorplan
 -------------
 
 The outline, macro placement, channels and pin order are derived in the
 floorplan document (*Warta-ME floorplan*).
+
+8. Power
+========
+
+Release 2.0 reads only the window banks that hold samples in use, and
+clocks register groups only in the cycles in which they load. Every output,
+valid or not, is the same in every cycle as in release 1.4, and so are the
+schedule, the throughput and the result latency. Each clock gate is the
+latch-based cell behind ``clock_gate``, whose test enable is ``scan_mode``,
+so that every flop is clocked in scan shift and capture.
+
+8.1 Window bank reads
+---------------------
+
+A read of the full-sample phase uses the N + 15 samples from its read column
+and a sub-sample half row uses 13, so the read sequencer enables only the
+banks that hold them: five or six of the eight in the full-sample phase and
+four in the sub-sample phase. Each bank's MEN and REN stay on one net, its
+read enable. A bank that is not read keeps its last output, which the
+alignment shifter does not select into a sample in use.
+
+8.2 Clock gates
+---------------
+
+The following table gives each gated register group and the condition under
+which its clock runs. A group whose condition is the enable that its
+registers already had loads exactly as before. A group clocked by a valid
+flag holds its old value where it used to load a value that nothing reads.
+
+===================================== ============================================= =====================
+Registers                             Clock runs when                               Before release 2.0
+===================================== ============================================= =====================
+Capture registers of the 13 memories  the memory was read or written on the         loaded every cycle
+                                      previous edge
+``ref_hold``, reference quad sums     ``ref_valid_port``                            same enable
+``cur_hold``, current quad sums       ``cur_valid_port``                            same enable
+Bank and coarse write address, data   ``ref_write``                                 same enable
+``current_store``                     ``cur_write``                                 same enable
+``cur_coarse``                        ``cur_write`` on a decimated row              same enable
+Coarse line buffer ``line[k]``        search active or a fill of buffer k           same enable
+Coarse current block                  ``coarse_start``, or search active at a       same enable
+                                      slot's end
+Shifter outputs and ``samples``       a full-sample or sub-sample read returns      same enable
+``current_low``, ``current_row``      their load flags                              same enable
+Interpolator stage 1 (horizontal      ``ss_valid``                                  loaded every cycle
+terms, row fields)
+Interpolator stage 2 (horizontal      ``first_valid``                               loaded every cycle
+results, row fields)
+Interpolator stage 3 (line buffer,    ``second_valid``                              line buffer: same
+vertical terms, current row)                                                        enable
+Interpolator stage 4 (vertical        ``third_valid``                               loaded every cycle
+results, ``ip_cur``)
+SAD differences, row fields           ``fs_valid``                                  loaded every cycle
+SAD row sums, row fields              ``diff_valid``                                loaded every cycle
+SAD band sums ``ps_*``, ``acc_a``,    their enables                                 same enable
+``acc_b``
+Sub-sample differences, row sum       ``ip_valid``, ``sub_diff_valid``              loaded every cycle
+Sub-sample ``sub_acc``, ``sub_sad``   their enables                                 same enable
+===================================== ============================================= =====================

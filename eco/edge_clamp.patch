@@ -4,7 +4,7 @@
 
 --- a/rtl/me_window.v
 +++ b/rtl/me_window.v
-@@ -221,6 +221,7 @@
+@@ -266,6 +266,7 @@
  
    wire        coarse_read;
    wire [7:0]  coarse_read_address;
@@ -12,16 +12,16 @@
    wire [15:0] coarse_read_data;
    wire        hit_valid;
    wire [4:0]  hit1_x;
-@@ -234,7 +235,7 @@
-     .wr_addr (coarse_address),
-     .wr_data (coarse_data),
-     .rd_en   (coarse_read),
--    .rd_addr (coarse_read_address),
-+    .rd_addr ({coarse_read_row, coarse_read_address[3:0]}),
-     .rd_data (coarse_read_data)
+@@ -280,7 +281,7 @@
+     .wr_addr     (coarse_address),
+     .wr_data     (coarse_data),
+     .rd_en       (coarse_read),
+-    .rd_addr     (coarse_read_address),
++    .rd_addr     ({coarse_read_row, coarse_read_address[3:0]}),
+     .rd_data     (coarse_read_data)
    );
  
-@@ -315,21 +316,47 @@
+@@ -362,21 +363,47 @@
      .read_tag      (read_tag)
    );
  
@@ -80,75 +80,75 @@
    // ==========================================================================
    // Window banks
    // ==========================================================================
-@@ -342,7 +369,7 @@
-     .wr_addr (bank_address),
-     .wr_data (bank_data[31:0]),
-     .rd_en   (read_enable),
--    .rd_addr ({read_row, read_group[1:0]}),
-+    .rd_addr ({window_row, read_group[1:0]}),
-     .rd_data (window_data[31:0])
+@@ -390,7 +417,7 @@
+     .wr_addr     (bank_address),
+     .wr_data     (bank_data[31:0]),
+     .rd_en       (read_banks[0]),
+-    .rd_addr     ({read_row, read_group[1:0]}),
++    .rd_addr     ({window_row, read_group[1:0]}),
+     .rd_data     (window_data[31:0])
    );
  
-@@ -352,7 +379,7 @@
-     .wr_addr (bank_address),
-     .wr_data (bank_data[63:32]),
-     .rd_en   (read_enable),
--    .rd_addr ({read_row, read_group[3:2]}),
-+    .rd_addr ({window_row, read_group[3:2]}),
-     .rd_data (window_data[63:32])
-   );
- 
-@@ -362,7 +389,7 @@
-     .wr_addr (bank_address),
-     .wr_data (bank_data[31:0]),
-     .rd_en   (read_enable),
--    .rd_addr ({read_row, read_group[5:4]}),
-+    .rd_addr ({window_row, read_group[5:4]}),
-     .rd_data (window_data[95:64])
-   );
- 
-@@ -372,7 +399,7 @@
-     .wr_addr (bank_address),
-     .wr_data (bank_data[63:32]),
-     .rd_en   (read_enable),
--    .rd_addr ({read_row, read_group[7:6]}),
-+    .rd_addr ({window_row, read_group[7:6]}),
-     .rd_data (window_data[127:96])
-   );
- 
-@@ -382,7 +409,7 @@
-     .wr_addr (bank_address),
-     .wr_data (bank_data[31:0]),
-     .rd_en   (read_enable),
--    .rd_addr ({read_row, read_group[9:8]}),
-+    .rd_addr ({window_row, read_group[9:8]}),
-     .rd_data (window_data[159:128])
-   );
- 
-@@ -392,7 +419,7 @@
-     .wr_addr (bank_address),
-     .wr_data (bank_data[63:32]),
-     .rd_en   (read_enable),
--    .rd_addr ({read_row, read_group[11:10]}),
-+    .rd_addr ({window_row, read_group[11:10]}),
-     .rd_data (window_data[191:160])
-   );
- 
-@@ -402,7 +429,7 @@
-     .wr_addr (bank_address),
-     .wr_data (bank_data[31:0]),
-     .rd_en   (read_enable),
--    .rd_addr ({read_row, read_group[13:12]}),
-+    .rd_addr ({window_row, read_group[13:12]}),
-     .rd_data (window_data[223:192])
+@@ -401,7 +428,7 @@
+     .wr_addr     (bank_address),
+     .wr_data     (bank_data[63:32]),
+     .rd_en       (read_banks[1]),
+-    .rd_addr     ({read_row, read_group[3:2]}),
++    .rd_addr     ({window_row, read_group[3:2]}),
+     .rd_data     (window_data[63:32])
    );
  
 @@ -412,7 +439,7 @@
-     .wr_addr (bank_address),
-     .wr_data (bank_data[63:32]),
-     .rd_en   (read_enable),
--    .rd_addr ({read_row, read_group[15:14]}),
-+    .rd_addr ({window_row, read_group[15:14]}),
-     .rd_data (window_data[255:224])
+     .wr_addr     (bank_address),
+     .wr_data     (bank_data[31:0]),
+     .rd_en       (read_banks[2]),
+-    .rd_addr     ({read_row, read_group[5:4]}),
++    .rd_addr     ({window_row, read_group[5:4]}),
+     .rd_data     (window_data[95:64])
+   );
+ 
+@@ -423,7 +450,7 @@
+     .wr_addr     (bank_address),
+     .wr_data     (bank_data[63:32]),
+     .rd_en       (read_banks[3]),
+-    .rd_addr     ({read_row, read_group[7:6]}),
++    .rd_addr     ({window_row, read_group[7:6]}),
+     .rd_data     (window_data[127:96])
+   );
+ 
+@@ -434,7 +461,7 @@
+     .wr_addr     (bank_address),
+     .wr_data     (bank_data[31:0]),
+     .rd_en       (read_banks[4]),
+-    .rd_addr     ({read_row, read_group[9:8]}),
++    .rd_addr     ({window_row, read_group[9:8]}),
+     .rd_data     (window_data[159:128])
+   );
+ 
+@@ -445,7 +472,7 @@
+     .wr_addr     (bank_address),
+     .wr_data     (bank_data[63:32]),
+     .rd_en       (read_banks[5]),
+-    .rd_addr     ({read_row, read_group[11:10]}),
++    .rd_addr     ({window_row, read_group[11:10]}),
+     .rd_data     (window_data[191:160])
+   );
+ 
+@@ -456,7 +483,7 @@
+     .wr_addr     (bank_address),
+     .wr_data     (bank_data[31:0]),
+     .rd_en       (read_banks[6]),
+-    .rd_addr     ({read_row, read_group[13:12]}),
++    .rd_addr     ({window_row, read_group[13:12]}),
+     .rd_data     (window_data[223:192])
+   );
+ 
+@@ -467,7 +494,7 @@
+     .wr_addr     (bank_address),
+     .wr_data     (bank_data[63:32]),
+     .rd_en       (read_banks[7]),
+-    .rd_addr     ({read_row, read_group[15:14]}),
++    .rd_addr     ({window_row, read_group[15:14]}),
+     .rd_data     (window_data[255:224])
    );
  

@@ -5,6 +5,7 @@
 module me_coarse_search (
   input              clk,
   input              rst_n,
+  input              scan_mode,
   input              mb_start,
   input      [2:0]   mb_slot,
   input              coarse_start,
@@ -163,11 +164,17 @@ module me_coarse_search (
     for (k = 0; k < 4; k = k + 1) begin : g_line
       wire        fill  = fill_valid & (fill_buffer == k);
       wire [15:0] entry = fill ? rd_data : line[k][15:0];
+      wire        line_clk;
 
-      always @(posedge clk) begin
-        if (search_active | fill)
-          line[k] <= {entry, line[k][191:16]};
-      end
+      clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (search_active | fill),
+        .test_enable (scan_mode),
+        .gated_clk   (line_clk)
+      );
+
+      always @(posedge line_clk)
+        line[k] <= {entry, line[k][191:16]};
     end
   endgenerate
 
@@ -175,11 +182,19 @@ module me_coarse_search (
   // Row j of the block starts in buffer (j+1) mod 4, because the first slot
   // compares rows 1 to 4.
   reg [127:0] current;
+  wire        current_clk;
 
-  always @(posedge clk) begin
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (coarse_start | (search_active & slot_end)),
+    .test_enable (scan_mode),
+    .gated_clk   (current_clk)
+  );
+
+  always @(posedge current_clk) begin
     if (coarse_start)
       current <= {cur_coarse[95:0], cur_coarse[127:96]};
-    else if (search_active & slot_end)
+    else
       current <= {current[95:0], current[127:96]};
   end
 

@@ -152,21 +152,23 @@ module me_decision #(
   wire [63:0] read_data_1;
 
   sram_1p_256x64 u_above_0 (
-    .clk     (clk),
-    .enable  (store_enable[0]),
-    .write   (store_write),
-    .address (store_address),
-    .wr_data (store_data),
-    .rd_data (read_data_0)
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .enable      (store_enable[0]),
+    .write       (store_write),
+    .address     (store_address),
+    .wr_data     (store_data),
+    .rd_data     (read_data_0)
   );
 
   sram_1p_256x64 u_above_1 (
-    .clk     (clk),
-    .enable  (store_enable[1]),
-    .write   (store_write),
-    .address (store_address),
-    .wr_data (store_data),
-    .rd_data (read_data_1)
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .enable      (store_enable[1]),
+    .write       (store_write),
+    .address     (store_address),
+    .wr_data     (store_data),
+    .rd_data     (read_data_1)
   );
 
   // Neighbour vectors, quarter samples

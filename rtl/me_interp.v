@@ -5,6 +5,7 @@
 module me_interp (
   input             clk,
   input             rst_n,
+  input             scan_mode,
 
   input             ss_valid,
   input      [4:0]  ss_row,
@@ -21,6 +22,49 @@ module me_interp (
 );
 
   // ==========================================================================
+  // Stage clocks
+  // ==========================================================================
+
+  // Each pipeline stage is clocked only when it takes a valid half row, so
+  // outside the sub-sample phase the interpolator holds still. Stage n's
+  // clock follows the valid flag of stage n - 1.
+  reg        first_valid;
+  reg        second_valid;
+  reg        third_valid;
+  wire       first_clk;
+  wire       second_clk;
+  wire       third_clk;
+  wire       output_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (ss_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (first_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (second_clk)
+  );
+
+  clock_gate u_third_gate (
+    .clk         (clk),
+    .enable      (second_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (third_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (third_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (output_clk)
+  );
+
+  // ==========================================================================
   // Horizontal pass
   // ==========================================================================
 
@@ -30,22 +74,21 @@ module me_interp (
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_horizontal
       me_sixtap u_tap (
-        .clk     (clk),
-        .samples (ss_ref[8*k +: 48]),
-        .filter  (ss_frac_x),
-        .result  (filtered[8*k +: 8])
+        .term_clk   (first_clk),
+        .result_clk (second_clk),
+        .samples    (ss_ref[8*k +: 48]),
+        .filter     (ss_frac_x),
+        .result     (filtered[8*k +: 8])
       );
     end
   endgenerate
 
   // Row pipeline
-  reg        first_valid;
   reg [4:0]  first_row;
   reg        first_half;
   reg [1:0]  first_frac_y;
   reg [63:0] first_cur;
 
-  reg        second_valid;
   reg [4:0]  second_row;
   reg        second_half;
   reg [1:0]  second_frac_y;
@@ -61,11 +104,14 @@ module me_interp (
     end
   end
 
-  always @(posedge clk) begin
-    first_row     <= ss_row;
-    first_half    <= ss_half;
-    first_frac_y  <= ss_frac_y;
-    first_cur     <= ss_cur;
+  always @(posedge first_clk) begin
+    first_row    <= ss_row;
+    first_half   <= ss_half;
+    first_frac_y <= ss_frac_y;
+    first_cur    <= ss_cur;
+  end
+
+  always @(posedge second_clk) begin
     second_row    <= first_row;
     second_half   <= first_half;
     second_frac_y <= first_frac_y;
@@ -83,12 +129,10 @@ module me_interp (
   reg [63:0] line [0:9];
 
   integer entry;
-  always @(posedge clk) begin
-    if (second_valid) begin
-      line[0] <= filtered;
-      for (entry = 1; entry < 10; entry = entry + 1)
-        line[entry] <= line[entry-1];
-    end
+  always @(posedge third_clk) begin
+    line[0] <= filtered;
+    for (entry = 1; entry < 10; entry = entry + 1)
+      line[entry] <= line[entry-1];
   end
 
   // ==========================================================================
@@ -101,16 +145,16 @@ module me_interp (
                             line[5][8*k +: 8], line[7][8*k +: 8], line[9][8*k +: 8]};
 
       me_sixtap u_tap (
-        .clk     (clk),
-        .samples (column),
-        .filter  (second_frac_y),
-        .result  (ip_pred[8*k +: 8])
+        .term_clk   (third_clk),
+        .result_clk (output_clk),
+        .samples    (column),
+        .filter     (second_frac_y),
+        .result     (ip_pred[8*k +: 8])
       );
     end
   endgenerate
 
   // Output pipeline
-  reg        third_valid;
   reg        third_last;
   reg [63:0] third_cur;
 
@@ -129,9 +173,13 @@ module me_interp (
 
   always @(posedge clk) begin
     third_last <= second_valid & final_half;
-    third_cur  <= second_cur;
     ip_last    <= third_last;
-    ip_cur     <= third_cur;
   end
+
+  always @(posedge third_clk)
+    third_cur <= second_cur;
+
+  always @(posedge output_clk)
+    ip_cur <= third_cur;
 
 endmodule

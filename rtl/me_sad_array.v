@@ -7,6 +7,7 @@ module me_sad_array #(
 ) (
   input                                clk,
   input                                rst_n,
+  input                                scan_mode,
 
   input                                fs_valid,
   input                                fs_group,
@@ -87,12 +88,57 @@ module me_sad_array #(
     end
   end
 
-  always @(posedge clk) begin
+  // Stage clocks: each stage is clocked only when it takes a valid row
+  wire diff_clk;
+  wire quad_clk;
+  wire band_clk;
+  wire acc_a_clk;
+  wire acc_b_clk;
+
+  clock_gate u_diff_gate (
+    .clk         (clk),
+    .enable      (fs_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (diff_clk)
+  );
+
+  clock_gate u_quad_gate (
+    .clk         (clk),
+    .enable      (diff_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (quad_clk)
+  );
+
+  clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (quad_valid & band_end),
+    .test_enable (scan_mode),
+    .gated_clk   (band_clk)
+  );
+
+  clock_gate u_acc_a_gate (
+    .clk         (clk),
+    .enable      (quad_valid & ~band_end & ~quad_group),
+    .test_enable (scan_mode),
+    .gated_clk   (acc_a_clk)
+  );
+
+  clock_gate u_acc_b_gate (
+    .clk         (clk),
+    .enable      (quad_valid & ~band_end & quad_group),
+    .test_enable (scan_mode),
+    .gated_clk   (acc_b_clk)
+  );
+
+  always @(posedge diff_clk) begin
     diff_group <= fs_group;
     diff_row   <= fs_row;
     diff_x0    <= fs_x0;
     diff_y0    <= fs_y0;
     diff_last  <= fs_last;
+  end
+
+  always @(posedge quad_clk) begin
     quad_group <= diff_group;
     quad_row   <= diff_row;
     quad_x0    <= diff_x0;
@@ -100,12 +146,10 @@ module me_sad_array #(
     quad_last  <= diff_last;
   end
 
-  always @(posedge clk) begin
-    if (quad_valid & band_end) begin
-      ps_band <= quad_row[3:2];
-      ps_x0   <= quad_x0;
-      ps_y0   <= quad_y0;
-    end
+  always @(posedge band_clk) begin
+    ps_band <= quad_row[3:2];
+    ps_x0   <= quad_x0;
+    ps_y0   <= quad_y0;
   end
 
   genvar c;
@@ -116,7 +160,7 @@ module me_sad_array #(
 
       // Absolute differences
       for (k = 0; k < 16; k = k + 1) begin : g_sample
-        always @(posedge clk) begin
+        always @(posedge diff_clk) begin
           diff_q[8*(16*c+k) +: 8] <= abs_diff(fs_ref[8*(c+k) +: 8], fs_cur[8*k +: 8]);
         end
       end
@@ -132,19 +176,19 @@ module me_sad_array #(
         wire [11:0] total = base + {2'b00, quad};
 
         // Row sums of four samples
-        always @(posedge clk) begin
+        always @(posedge quad_clk) begin
           quad_q[10*(4*c+b) +: 10] <= {2'b00, d0} + {2'b00, d1} + {2'b00, d2} + {2'b00, d3};
         end
 
         // Band accumulation per group
-        always @(posedge clk) begin
-          if (quad_valid & band_end)
-            ps_sad[12*(4*c+b) +: 12] <= total;
-          if (quad_valid & ~band_end & ~quad_group)
-            acc_a[12*(4*c+b) +: 12] <= total;
-          if (quad_valid & ~band_end & quad_group)
-            acc_b[12*(4*c+b) +: 12] <= total;
-        end
+        always @(posedge band_clk)
+          ps_sad[12*(4*c+b) +: 12] <= total;
+
+        always @(posedge acc_a_clk)
+          acc_a[12*(4*c+b) +: 12] <= total;
+
+        always @(posedge acc_b_clk)
+          acc_b[12*(4*c+b) +: 12] <= total;
       end
     end
   endgenerate
@@ -166,21 +210,57 @@ module me_sad_array #(
   wire [15:0] sub_total = sub_base + {5'd0, sub_row_sum};
 
   // Absolute differences
+  wire sub_diff_clk;
+  wire sub_sum_clk;
+  wire sub_acc_clk;
+  wire sub_sad_clk;
+
+  clock_gate u_sub_diff_gate (
+    .clk         (clk),
+    .enable      (ip_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (sub_diff_clk)
+  );
+
+  clock_gate u_sub_sum_gate (
+    .clk         (clk),
+    .enable      (sub_diff_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (sub_sum_clk)
+  );
+
+  clock_gate u_sub_acc_gate (
+    .clk         (clk),
+    .enable      (sub_sum_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (sub_acc_clk)
+  );
+
+  clock_gate u_sub_sad_gate (
+    .clk         (clk),
+    .enable      (sub_sum_valid & sub_sum_last),
+    .test_enable (scan_mode),
+    .gated_clk   (sub_sad_clk)
+  );
+
   genvar s;
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_sub_sample
-      always @(posedge clk) begin
+      always @(posedge sub_diff_clk) begin
         sub_diff[8*s +: 8] <= abs_diff(ip_pred[8*s +: 8], ip_cur[8*s +: 8]);
       end
     end
   endgenerate
 
   // Half row sum
-  always @(posedge clk) begin
+  always @(posedge sub_sum_clk) begin
     sub_row_sum <= {3'd0, sub_diff[7:0]} + {3'd0, sub_diff[15:8]}
                  + {3'd0, sub_diff[23:16]} + {3'd0, sub_diff[31:24]}
                  + {3'd0, sub_diff[39:32]} + {3'd0, sub_diff[47:40]}
                  + {3'd0, sub_diff[55:48]} + {3'd0, sub_diff[63:56]};
+  end
+
+  always @(posedge clk) begin
     sub_diff_last <= ip_last;
     sub_sum_last  <= sub_diff_last;
   end
@@ -201,11 +281,10 @@ module me_sad_array #(
     end
   end
 
-  always @(posedge clk) begin
-    if (sub_sum_valid)
-      sub_acc <= sub_total;
-    if (sub_sum_valid & sub_sum_last)
-      sub_sad <= sub_total;
-  end
+  always @(posedge sub_acc_clk)
+    sub_acc <= sub_total;
+
+  always @(posedge sub_sad_clk)
+    sub_sad <= sub_total;
 
 endmodule

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module me_sixtap (
-  input            clk,
+  input            term_clk,
+  input            result_clk,
   input  [47:0]    samples,
   input  [1:0]     filter,
   output reg [7:0] result
@@ -58,7 +59,7 @@ module me_sixtap (
   reg [13:0] outer_term;
   reg [15:0] inner_term;
 
-  always @(posedge clk) begin
+  always @(posedge term_clk) begin
     outer_term <= {4'd0, outer_base} + {4'd0, outer_extra} - {1'b0, middle_major} - {5'd0, middle_minor} - {6'd0, middle_least};
     inner_term <= inner_major + {5'd0, inner_second} + {1'b0, inner_third} + {5'd0, inner_fourth};
   end
@@ -85,7 +86,7 @@ module me_sixtap (
 
   wire [16:0] total = {{3{outer_term[13]}}, outer_term} + {1'b0, inner_term} + 17'd64;
 
-  always @(posedge clk) begin
+  always @(posedge result_clk) begin
     result <= round_clamp(total);
   end
 

@@ -7,6 +7,7 @@ module me_window #(
 ) (
   input                                  clk,
   input                                  core_rst_n,
+  input                                  scan_mode,
 
   input                                  ref_valid,
   input      [63:0]                      ref_data,
@@ -110,17 +111,33 @@ module me_window #(
   wire [9:0] cur_quad_low  = quad_sum(cur_data_port[31:0]);
   wire [9:0] cur_quad_high = quad_sum(cur_data_port[63:32]);
 
-  always @(posedge clk) begin
-    if (ref_valid_port) begin
-      ref_hold     <= ref_data_port;
-      ref_sum_low  <= ref_quad_low;
-      ref_sum_high <= ref_quad_high;
-    end
-    if (cur_valid_port) begin
-      cur_hold     <= cur_data_port;
-      cur_sum_low  <= cur_quad_low;
-      cur_sum_high <= cur_quad_high;
-    end
+  wire ref_hold_clk;
+  wire cur_hold_clk;
+
+  clock_gate u_ref_hold_gate (
+    .clk         (clk),
+    .enable      (ref_valid_port),
+    .test_enable (scan_mode),
+    .gated_clk   (ref_hold_clk)
+  );
+
+  clock_gate u_cur_hold_gate (
+    .clk         (clk),
+    .enable      (cur_valid_port),
+    .test_enable (scan_mode),
+    .gated_clk   (cur_hold_clk)
+  );
+
+  always @(posedge ref_hold_clk) begin
+    ref_hold     <= ref_data_port;
+    ref_sum_low  <= ref_quad_low;
+    ref_sum_high <= ref_quad_high;
+  end
+
+  always @(posedge cur_hold_clk) begin
+    cur_hold     <= cur_data_port;
+    cur_sum_low  <= cur_quad_low;
+    cur_sum_high <= cur_quad_high;
   end
 
   // ==========================================================================
@@ -142,11 +159,18 @@ module me_window #(
       bank_write <= {8{ref_write}} & slot_banks & half_banks;
   end
 
-  always @(posedge clk) begin
-    if (ref_write) begin
-      bank_address <= {ref_row, ref_slot[2:1]};
-      bank_data    <= ref_hold;
-    end
+  wire ref_write_clk;
+
+  clock_gate u_ref_write_gate (
+    .clk         (clk),
+    .enable      (ref_write),
+    .test_enable (scan_mode),
+    .gated_clk   (ref_write_clk)
+  );
+
+  always @(posedge ref_write_clk) begin
+    bank_address <= {ref_row, ref_slot[2:1]};
+    bank_data    <= ref_hold;
   end
 
   // ==========================================================================
@@ -178,11 +202,9 @@ module me_window #(
       coarse_write <= ref_write && (ref_row[1:0] == 2'd3);
   end
 
-  always @(posedge clk) begin
-    if (ref_write) begin
-      coarse_address <= {ref_row[5:2], ref_slot, ref_half};
-      coarse_data    <= {ref_mean_high, ref_mean_low};
-    end
+  always @(posedge ref_write_clk) begin
+    coarse_address <= {ref_row[5:2], ref_slot, ref_half};
+    coarse_data    <= {ref_mean_high, ref_mean_low};
   end
 
   // ==========================================================================
@@ -208,12 +230,20 @@ module me_window #(
   // Each pair has its own write enable, because the slang front end wrote
   // every pair to bits 15:0 when the index was a concatenation.
   wire [2:0] cur_pair = {cur_index[4:3], cur_index[0]};
+  wire       cur_mean_clk;
+
+  clock_gate u_cur_mean_gate (
+    .clk         (clk),
+    .enable      (cur_write && (cur_index[2:1] == 2'd3)),
+    .test_enable (scan_mode),
+    .gated_clk   (cur_mean_clk)
+  );
 
   genvar pair;
   generate
     for (pair = 0; pair < 8; pair = pair + 1) begin : g_cur_pair
-      always @(posedge clk) begin
-        if (cur_write && (cur_index[2:1] == 2'd3) && (cur_pair == pair))
+      always @(posedge cur_mean_clk) begin
+        if (cur_pair == pair)
           cur_coarse[16*pair +: 16] <= {cur_mean_high, cur_mean_low};
       end
     end
@@ -244,18 +274,20 @@ module me_window #(
   wire [3:0]  hit2_y;
 
   sram_2p_256x16 u_coarse (
-    .clk     (clk),
-    .wr_en   (coarse_write),
-    .wr_addr (coarse_address),
-    .wr_data (coarse_data),
-    .rd_en   (coarse_read),
-    .rd_addr (coarse_read_address),
-    .rd_data (coarse_read_data)
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .wr_en       (coarse_write),
+    .wr_addr     (coarse_address),
+    .wr_data     (coarse_data),
+    .rd_en       (coarse_read),
+    .rd_addr     (coarse_read_address),
+    .rd_data     (coarse_read_data)
   );
 
   me_coarse_search u_coarse_search (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .mb_start     (mb_start),
     .mb_slot      (mb_slot),
     .coarse_start (coarse_delay[1]),
@@ -279,7 +311,7 @@ module me_window #(
   wire        group_step;
   wire [6:0]  group_x0;
   wire [5:0]  group_y0;
-  wire        read_enable;
+  wire [7:0]  read_banks;
   wire [5:0]  read_row;
   wire [15:0] read_group;
   wire        current_read;
@@ -322,7 +354,7 @@ module me_window #(
     .sub_request   (sub_request),
     .sub_vector    (sub_vector),
     .sub_ready     (sub_ready),
-    .read_enable   (read_enable),
+    .read_banks    (read_banks),
     .read_row      (read_row),
     .read_group    (read_group),
     .current_read  (current_read),
@@ -352,83 +384,91 @@ module me_window #(
   wire [255:0] window_data;
 
   sram_2p_256x32 u_bank_0 (
-    .clk     (clk),
-    .wr_en   (bank_write[0]),
-    .wr_addr (bank_address),
-    .wr_data (bank_data[31:0]),
-    .rd_en   (read_enable),
-    .rd_addr ({read_row, read_group[1:0]}),
-    .rd_data (window_data[31:0])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .wr_en       (bank_write[0]),
+    .wr_addr     (bank_address),
+    .wr_data     (bank_data[31:0]),
+    .rd_en       (read_banks[0]),
+    .rd_addr     ({read_row, read_group[1:0]}),
+    .rd_data     (window_data[31:0])
   );
 
   sram_2p_256x32 u_bank_1 (
-    .clk     (clk),
-    .wr_en   (bank_write[1]),
-    .wr_addr (bank_address),
-    .wr_data (bank_data[63:32]),
-    .rd_en   (read_enable),
-    .rd_addr ({read_row, read_group[3:2]}),
-    .rd_data (window_data[63:32])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .wr_en       (bank_write[1]),
+    .wr_addr     (bank_address),
+    .wr_data     (bank_data[63:32]),
+    .rd_en       (read_banks[1]),
+    .rd_addr     ({read_row, read_group[3:2]}),
+    .rd_data     (window_data[63:32])
   );
 
   sram_2p_256x32 u_bank_2 (
-    .clk     (clk),
-    .wr_en   (bank_write[2]),
-    .wr_addr (bank_address),
-    .wr_data (bank_data[31:0]),
-    .rd_en   (read_enable),
-    .rd_addr ({read_row, read_group[5:4]}),
-    .rd_data (window_data[95:64])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .wr_en       (bank_write[2]),
+    .wr_addr     (bank_address),
+    .wr_data     (bank_data[31:0]),
+    .rd_en       (read_banks[2]),
+    .rd_addr     ({read_row, read_group[5:4]}),
+    .rd_data     (window_data[95:64])
   );
 
   sram_2p_256x32 u_bank_3 (
-    .clk     (clk),
-    .wr_en   (bank_write[3]),
-    .wr_addr (bank_address),
-    .wr_data (bank_data[63:32]),
-    .rd_en   (read_enable),
-    .rd_addr ({read_row, read_group[7:6]}),
-    .rd_data (window_data[127:96])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .wr_en       (bank_write[3]),
+    .wr_addr     (bank_address),
+    .wr_data     (bank_data[63:32]),
+    .rd_en       (read_banks[3]),
+    .rd_addr     ({read_row, read_group[7:6]}),
+    .rd_data     (window_data[127:96])
   );
 
   sram_2p_256x32 u_bank_4 (
-    .clk     (clk),
-    .wr_en   (bank_write[4]),
-    .wr_addr (bank_address),
-    .wr_data (bank_data[31:0]),
-    .rd_en   (read_enable),
-    .rd_addr ({read_row, read_group[9:8]}),
-    .rd_data (window_data[159:128])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .wr_en       (bank_write[4]),
+    .wr_addr     (bank_address),
+    .wr_data     (bank_data[31:0]),
+    .rd_en       (read_banks[4]),
+    .rd_addr     ({read_row, read_group[9:8]}),
+    .rd_data     (window_data[159:128])
   );
 
   sram_2p_256x32 u_bank_5 (
-    .clk     (clk),
-    .wr_en   (bank_write[5]),
-    .wr_addr (bank_address),
-    .wr_data (bank_data[63:32]),
-    .rd_en   (read_enable),
-    .rd_addr ({read_row, read_group[11:10]}),
-    .rd_data (window_data[191:160])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .wr_en       (bank_write[5]),
+    .wr_addr     (bank_address),
+    .wr_data     (bank_data[63:32]),
+    .rd_en       (read_banks[5]),
+    .rd_addr     ({read_row, read_group[11:10]}),
+    .rd_data     (window_data[191:160])
   );
 
   sram_2p_256x32 u_bank_6 (
-    .clk     (clk),
-    .wr_en   (bank_write[6]),
-    .wr_addr (bank_address),
-    .wr_data (bank_data[31:0]),
-    .rd_en   (read_enable),
-    .rd_addr ({read_row, read_group[13:12]}),
-    .rd_data (window_data[223:192])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .wr_en       (bank_write[6]),
+    .wr_addr     (bank_address),
+    .wr_data     (bank_data[31:0]),
+    .rd_en       (read_banks[6]),
+    .rd_addr     ({read_row, read_group[13:12]}),
+    .rd_data     (window_data[223:192])
   );
 
   sram_2p_256x32 u_bank_7 (
-    .clk     (clk),
-    .wr_en   (bank_write[7]),
-    .wr_addr (bank_address),
-    .wr_data (bank_data[63:32]),
-    .rd_en   (read_enable),
-    .rd_addr ({read_row, read_group[15:14]}),
-    .rd_data (window_data[255:224])
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .wr_en       (bank_write[7]),
+    .wr_addr     (bank_address),
+    .wr_data     (bank_data[63:32]),
+    .rd_en       (read_banks[7]),
+    .rd_addr     ({read_row, read_group[15:14]}),
+    .rd_data     (window_data[255:224])
   );
 
   // ==========================================================================
@@ -464,26 +504,38 @@ module me_window #(
       current_address_0 <= store_0 ? cur_index : current_word;
     if (store_1 || fetch_1)
       current_address_1 <= store_1 ? cur_index : current_word;
-    if (cur_write)
-      current_store <= cur_hold;
   end
 
+  wire cur_write_clk;
+
+  clock_gate u_cur_write_gate (
+    .clk         (clk),
+    .enable      (cur_write),
+    .test_enable (scan_mode),
+    .gated_clk   (cur_write_clk)
+  );
+
+  always @(posedge cur_write_clk)
+    current_store <= cur_hold;
+
   sram_1p_64x64 u_current_0 (
-    .clk     (clk),
-    .enable  (current_enable[0]),
-    .write   (current_write[0]),
-    .address ({1'b0, current_address_0}),
-    .wr_data (current_store),
-    .rd_data (current_data_0)
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .enable      (current_enable[0]),
+    .write       (current_write[0]),
+    .address     ({1'b0, current_address_0}),
+    .wr_data     (current_store),
+    .rd_data     (current_data_0)
   );
 
   sram_1p_64x64 u_current_1 (
-    .clk     (clk),
-    .enable  (current_enable[1]),
-    .write   (current_write[1]),
-    .address ({1'b0, current_address_1}),
-    .wr_data (current_store),
-    .rd_data (current_data_1)
+    .clk         (clk),
+    .test_enable (scan_mode),
+    .enable      (current_enable[1]),
+    .write       (current_write[1]),
+    .address     ({1'b0, current_address_1}),
+    .wr_data     (current_store),
+    .rd_data     (current_data_1)
   );
 
   // ==========================================================================
@@ -500,6 +552,7 @@ module me_window #(
   ) u_align (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .window_data  (window_data),
     .current_data (search_buffer ? current_data_1 : current_data_0),
     .read_tag     (read_tag),

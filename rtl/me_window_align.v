@@ -7,6 +7,7 @@ module me_window_align #(
 ) (
   input                                 clk,
   input                                 rst_n,
+  input                                 scan_mode,
   input      [255:0]                    window_data,
   input      [63:0]                     current_data,
   input      [33:0]                     read_tag,
@@ -96,25 +97,58 @@ module me_window_align #(
     end
   end
 
-  always @(posedge clk) begin
-    if (tag_fs || tag_ss) begin
-      row     <= tag_row;
-      side    <= tag_side;
-      last    <= tag_last;
-      x0      <= tag_x0;
-      y0      <= tag_y0;
-      frac_x  <= tag_frac_x;
-      frac_y  <= tag_frac_y;
-      samples <= by_1;
-    end
+  wire sample_clk;
+  wire word_clk;
+  wire row_low_clk;
+  wire row_high_clk;
 
-    // A row is read as two words and presented whole
-    if (load_low)
-      current_low <= current_data;
-    if (load_row)
-      current_row[63:0] <= current_low;
-    if (load_row || load_sub)
-      current_row[127:64] <= current_data;
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (tag_fs || tag_ss),
+    .test_enable (scan_mode),
+    .gated_clk   (sample_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (load_low),
+    .test_enable (scan_mode),
+    .gated_clk   (word_clk)
+  );
+
+  clock_gate u_row_low_gate (
+    .clk         (clk),
+    .enable      (load_row),
+    .test_enable (scan_mode),
+    .gated_clk   (row_low_clk)
+  );
+
+  clock_gate u_row_high_gate (
+    .clk         (clk),
+    .enable      (load_row || load_sub),
+    .test_enable (scan_mode),
+    .gated_clk   (row_high_clk)
+  );
+
+  always @(posedge sample_clk) begin
+    row     <= tag_row;
+    side    <= tag_side;
+    last    <= tag_last;
+    x0      <= tag_x0;
+    y0      <= tag_y0;
+    frac_x  <= tag_frac_x;
+    frac_y  <= tag_frac_y;
+    samples <= by_1;
   end
+
+  // A row is read as two words and presented whole
+  always @(posedge word_clk)
+    current_low <= current_data;
+
+  always @(posedge row_low_clk)
+    current_row[63:0] <= current_low;
+
+  always @(posedge row_high_clk)
+    current_row[127:64] <= current_data;
 
 endmodule

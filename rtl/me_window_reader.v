@@ -26,7 +26,7 @@ module me_window_reader #(
   /* verilator lint_on UNUSEDSIGNAL */
   output reg        sub_ready,
 
-  output reg        read_enable,
+  output reg [7:0]  read_banks,
   output reg [5:0]  read_row,
   output reg [15:0] read_group,
   output            current_read,
@@ -163,11 +163,22 @@ module me_window_reader #(
   // A read of 32 samples from word P takes word P + ((b - P) mod 8) from bank b
   integer bank;
 
+  // Only the banks that hold the samples in use are read: N + 15 from the
+  // read column in the full-sample phase, 13 for a sub-sample half row.
+  // The others keep their last output, which the shifter does not select.
+  localparam integer FULL_SPAN = N + 15;
+  localparam integer HALF_SPAN = 13;
+
+  wire [4:0]  span_last    = {3'd0, next_column[1:0]} + (pairs_active ? FULL_SPAN[4:0] : HALF_SPAN[4:0]) - 5'd1;
+  wire [8:0]  span_banks   = (9'd2 << span_last[4:2]) - 9'd1;
+  wire [15:0] placed_banks = {8'd0, span_banks[7:0]} << next_column[4:2];
+  wire [7:0]  next_banks   = placed_banks[7:0] | placed_banks[15:8];
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      read_enable <= 1'b0;
+      read_banks <= 8'd0;
     else
-      read_enable <= next_enable;
+      read_banks <= {8{next_enable}} & next_banks;
   end
 
   always @(posedge clk) begin

@@ -4,6 +4,7 @@
 
 module sram_1p_64x64 (
   input         clk,
+  input         test_enable,
   input         enable,
   input         write,
   input  [5:0]  address,
@@ -34,9 +35,24 @@ module sram_1p_64x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // The macro output goes straight into this register, because its
-  // clock-to-output leaves little more than a flop setup in the period.
+  // The macro output changes only on the edge of a read, so the capture
+  // register is clocked only in the cycle after one. Its value is the same
+  // as with a free clock. The macro output goes straight into this register,
+  // because its clock-to-output leaves little more than a flop setup.
+  reg  read_done;
+  wire capture_clk;
+
   always @(posedge clk)
+    read_done <= enable;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always @(posedge capture_clk)
     capture <= macro_data;
 
   assign rd_data = capture;

@@ -4,6 +4,7 @@
 
 module sram_2p_256x32 (
   input         clk,
+  input         test_enable,
   input         wr_en,
   input  [7:0]  wr_addr,
   input  [31:0] wr_data,
@@ -55,9 +56,24 @@ module sram_2p_256x32 (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // The macro output goes straight into this register, because its
-  // clock-to-output leaves little more than a flop setup in the period.
+  // The macro output changes only on the edge of a read, so the capture
+  // register is clocked only in the cycle after one. Its value is the same
+  // as with a free clock. The macro output goes straight into this register,
+  // because its clock-to-output leaves little more than a flop setup.
+  reg  read_done;
+  wire capture_clk;
+
   always @(posedge clk)
+    read_done <= rd_en;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always @(posedge capture_clk)
     capture <= macro_data;
 
   assign rd_data = capture;

@@ -119,6 +119,7 @@ module vp8_me #(
   ) u_window (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .scan_mode       (scan_mode),
     .ref_valid       (ref_valid),
     .ref_data        (ref_data),
     .cur_valid       (cur_valid),
@@ -172,6 +173,7 @@ module vp8_me #(
   ) u_sad (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
     .fs_valid  (fs_valid),
     .fs_group  (fs_group),
     .fs_row    (fs_row),
@@ -201,6 +203,7 @@ module vp8_me #(
   me_interp u_interp (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
     .ss_valid  (ss_valid),
     .ss_row    (ss_row),
     .ss_half   (ss_half),

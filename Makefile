@@ -5,11 +5,12 @@
 DESIGN      := vp8_me
 BUILD       ?= build
 
-# rtl/ holds release 1.3. The layout flow from synthesis to the final layout
-# builds release 1.1 from a copy of rtl/ with the fixes of releases 1.3 and
-# 1.2 taken out. Release 1.2 is a layout ECO on it, and release 1.3 an ECO on
-# release 1.2 (sections Release 1.2 ECO and Release 1.3 ECO below).
-DESIGN_JSON ?= designs/vp8_me_1.1.json
+# rtl/ holds release 2.0. The layout flow from synthesis to the final layout
+# builds base 2.0 from it, spares included. The edge clamp revision 2.0 is a
+# metal-only change on base 2.0 (section Edge clamp revision below).
+DESIGN_JSON ?= design.json
+SPARE_PLAN  ?= flow/spares.txt
+PIN_DOC     := doc/integration.rst
 
 include tools/tools.mk
 
@@ -63,7 +64,13 @@ $(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) $(SDC_FILES) $(FLOW_FILES) $(TOOL_FILES
 # The floorplan runs through the scan flop swap and the power grid.
 floorplan: $(BUILD)/grid/$(DESIGN).odb
 
-$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_FILES)
+# Pins go where the pin table of the integration notes puts them.
+$(BUILD)/floorplan/pin_places.tcl: $(PIN_DOC) scripts/pin_table.py
+	mkdir -p $(dir $@)
+	python3 scripts/pin_table.py --places --doc $(PIN_DOC) --out $@
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(BUILD)/floorplan/pin_places.tcl flow/floorplan.tcl \
+                                  $(FLOW_FILES)
 	$(call layout_stage,floorplan,floorplan)
 
 $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/scan_swap.tcl
@@ -75,7 +82,12 @@ $(BUILD)/grid/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb flow/grid.tcl
 $(BUILD)/global_place/$(DESIGN).odb: $(BUILD)/grid/$(DESIGN).odb flow/global_place.tcl
 	$(call layout_stage,global_place,global_place)
 
-$(BUILD)/scan_chains/$(DESIGN).odb: $(BUILD)/global_place/$(DESIGN).odb flow/scan_chains.tcl
+# Spares of the plan go in after global placement, so that scan stitching
+# and the clock tree take the spare flops.
+$(BUILD)/spare_place/$(DESIGN).odb: $(BUILD)/global_place/$(DESIGN).odb flow/spare_place.tcl $(SPARE_PLAN)
+	$(call layout_script,spare_place,$(BUILD)/spare_place/spare_place.log,SPARE_PLAN=$(SPARE_PLAN))
+
+$(BUILD)/scan_chains/$(DESIGN).odb: $(BUILD)/spare_place/$(DESIGN).odb flow/scan_chains.tcl
 	$(call layout_stage,scan_chains,scan_chains)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/scan_chains/$(DESIGN).odb flow/detail_place.tcl
@@ -118,23 +130,69 @@ endef
 
 RTL_NAMES := $(notdir $(wildcard rtl/*.v))
 
-# Release 1.2 is rtl/ with eco/crossing_fix.patch taken out, and release 1.1
-# is release 1.2 with eco/reset_fix.patch taken out. Each copy must match
-# its release's checksums.
+# Release 1.4 is commit RELEASE_14, whose rtl/ holds release 1.3. Release 1.2
+# is that with eco/crossing_fix.patch taken out, and release 1.1 is release
+# 1.2 with eco/reset_fix.patch taken out. Each copy must match its release's
+# checksums. The edge clamp patch of that commit gives the revision's
+# release 1.1 sources.
+RELEASE_14  := 81737dcb78dafa1a254a1c4792e3ed877341798b
+V13_DIR     := $(BUILD)/v1.3
 V12_RTL     := $(BUILD)/v1.2/rtl
 V12_FILES   := $(addprefix $(V12_RTL)/,$(RTL_NAMES))
 START_RTL   := $(BUILD)/v1.1/rtl
 START_FILES := $(addprefix $(START_RTL)/,$(RTL_NAMES))
 
+$(V13_DIR)/rtl/.patched:
+	rm -rf $(V13_DIR)/commit && mkdir -p $(V13_DIR)/commit $(V13_DIR)/rtl
+	git archive $(RELEASE_14) rtl eco/edge_clamp.patch | tar -x -C $(V13_DIR)/commit
+	for file in $(V13_DIR)/commit/rtl/*.v; do \
+	  cmp -s $$file $(V13_DIR)/rtl/$$(basename $$file) || cp $$file $(V13_DIR)/rtl/; \
+	done
+	touch $@
+
 $(V12_FILES): $(V12_RTL)/.patched ;
 
-$(V12_RTL)/.patched: $(wildcard rtl/*.v) eco/crossing_fix.patch eco/release_1.2.md5
-	$(call patched_rtl,$(BUILD)/v1.2,rtl,eco/crossing_fix.patch,-R,eco/release_1.2.md5)
+$(V12_RTL)/.patched: $(V13_DIR)/rtl/.patched eco/crossing_fix.patch eco/release_1.2.md5
+	$(call patched_rtl,$(BUILD)/v1.2,$(V13_DIR)/rtl,eco/crossing_fix.patch,-R,eco/release_1.2.md5)
 
 $(START_FILES): $(START_RTL)/.patched ;
 
 $(START_RTL)/.patched: $(V12_FILES) eco/reset_fix.patch eco/release_1.1.md5
 	$(call patched_rtl,$(BUILD)/v1.1,$(V12_RTL),eco/reset_fix.patch,-R,eco/release_1.1.md5)
+
+START_CLAMP_RTL := $(BUILD)/v1.1/clamp/rtl
+
+$(START_CLAMP_RTL)/.patched: $(START_FILES)
+	$(call patched_rtl,$(BUILD)/v1.1/clamp,$(START_RTL),$(V13_DIR)/commit/eco/edge_clamp.patch,)
+
+check-start-rtl: $(START_RTL)/.patched
+	cd $(BUILD)/v1.2 && md5sum --quiet -c $(CURDIR)/eco/release_1.2.md5
+	cd $(BUILD)/v1.1 && md5sum --quiet -c $(CURDIR)/eco/release_1.1.md5
+
+# Release 1.1 netlists of both revisions, which the reset crossing check
+# must fail on
+$(BUILD)/v1.1/synth/$(DESIGN).v: $(START_RTL)/.patched $(SDC_FILES) $(FLOW_FILES) $(TOOL_FILES)
+	$(MAKE) --no-print-directory synth BUILD=$(BUILD)/v1.1 DESIGN_JSON=designs/vp8_me_1.1.json
+
+$(BUILD)/v1.1/clamp/synth/$(DESIGN).v: $(START_CLAMP_RTL)/.patched $(SDC_FILES) $(FLOW_FILES) $(TOOL_FILES)
+	$(MAKE) --no-print-directory synth BUILD=$(BUILD)/v1.1/clamp DESIGN_JSON=designs/vp8_me_eco_1.1.json
+
+# Release 1.4's base layout, built from its commit with its own Makefile,
+# is the start that base 2.0's outline, pins and top metal are compared
+# with. It must equal the release's by checksum.
+RELEASE_14_BUILD := $(BUILD)/release_1.4
+RELEASE_14_DEF   := $(RELEASE_14_BUILD)/source/build/v1.4/final/$(DESIGN).def
+
+.PHONY: release-1.4
+
+release-1.4: $(RELEASE_14_DEF)
+
+$(RELEASE_14_DEF): eco/release_1.4_layout.md5
+	rm -rf $(RELEASE_14_BUILD) && mkdir -p $(RELEASE_14_BUILD)/source
+	git archive $(RELEASE_14) | tar -x -C $(RELEASE_14_BUILD)/source
+	$(MAKE) -C $(RELEASE_14_BUILD)/source THREADS=$(THREADS) build/v1.4/final/$(DESIGN).odb \
+	  > $(RELEASE_14_BUILD)/make.log 2>&1 || { tail -20 $(RELEASE_14_BUILD)/make.log; exit 1; }
+	cd $(RELEASE_14_BUILD)/source/build && md5sum -c $(CURDIR)/eco/release_1.4_layout.md5
 
 # ------------------------------------------------------------------------------
 # Layout ECO
@@ -165,40 +223,7 @@ $(1)/views/$(DESIGN)_%.sdc: $(1)/clocks/clocks_%_slow.rpt
 	cp $(1)/clocks/$(DESIGN)_$$*.sdc $$@
 endef
 
-# A revision laid out as a functional ECO on a routed layout: its netlist
-# with the start layout's scan, then the stage that has the routed layout
-# take it on. $(1): the revision's build folder, $(2): its design file,
-# $(3): its RTL, $(4): folder of the start layout, $(5): that layout's scan
-# chain listing
-define eco_layout
-$(1)/synth/$(DESIGN).v: $(3)
-	$$(MAKE) synth BUILD=$(1) DESIGN_JSON=$(2)
-
-$(1)/layout/target.v: $(1)/synth/$(DESIGN).v $(4)/$(DESIGN).odb scripts/eco_netlist.py
-	mkdir -p $(1)/layout
-	python3 scripts/eco_netlist.py --target $(1)/synth/$(DESIGN).v --base $(4)/$(DESIGN).v \
-	  --settings flow/settings.tcl --out $$@ --new-registers $(1)/layout/new_registers.txt
-
-$(1)/final/$(DESIGN).odb: $(1)/layout/target.v flow/revision_eco.tcl flow/eco_trace.tcl $$(FLOW_FILES) $$(SDC_FILES) \
-                          $$(TOOL_FILES)
-	$$(call revision_stage,$(1),$(4),$(5))
-
-$(call handoff_rules,$(1))
-endef
-
-# Hand-off items of an ECO layout in folder $(1)
-eco_handoff = $(1)/final/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).lib) \
-              $(1)/views/$(DESIGN).lef $(foreach mode,$(CLOCK_MODES),$(1)/views/$(DESIGN)_$(mode).sdc) \
-              $(call clock_reports,$(1)/clocks)
-
-# ------------------------------------------------------------------------------
-# Edge clamp revision
-# ------------------------------------------------------------------------------
-
-# The EDGE_CLAMP revision is the base RTL with eco/edge_clamp.patch applied to
-# a copy. Its release 1.1 layout in build/clamp is an ECO on the base's
-# release 1.1 layout, and the start of its release 1.2 layout.
-ECO_BUILD  := $(BUILD)/clamp
+# Bench runs of the edge clamp revision
 ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
               test=config_late,case=eco_edges,seed=10 test=smoke test=workload \
               test=edges,seed=2 test=splits,seed=3 test=subpel,seed=4 \
@@ -206,145 +231,57 @@ ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
               test=config_late,seed=7,case=splits test=resets,seed=8 test=resets,seed=9 \
               test=interface_rules,seed=12
 
+# Hand-off items of a layout in folder $(1)
+eco_handoff = $(1)/final/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).lib) \
+              $(1)/views/$(DESIGN).lef $(foreach mode,$(CLOCK_MODES),$(1)/views/$(DESIGN)_$(mode).sdc) \
+              $(call clock_reports,$(1)/clocks)
+
+# ------------------------------------------------------------------------------
+# Base 2.0 and the edge clamp revision
+# ------------------------------------------------------------------------------
+
 .PHONY: eco-rtl eco-bench eco-synth eco-layout eco-equiv eco-scan-sim eco-signoff fix-layout fix-equiv \
-        fix-scan-sim start-layout check-start-rtl
+        fix-scan-sim check-start-rtl spare-dry-run spare-layout spare-revision
 
-# Each revision's RTL is its release's base RTL with the clamp patch.
-ECO_FILES := $(addprefix $(ECO_BUILD)/rtl/,$(RTL_NAMES))
-
-$(ECO_FILES): $(ECO_BUILD)/rtl/.patched ;
-
-$(ECO_BUILD)/rtl/.patched: $(START_FILES) eco/edge_clamp.patch
-	$(call patched_rtl,$(ECO_BUILD),$(START_RTL),eco/edge_clamp.patch)
-
-$(eval $(call eco_layout,$(ECO_BUILD),designs/vp8_me_eco_1.1.json,$(ECO_FILES),$(BUILD)/final,$(BUILD)/scan_chains/chains.txt))
-
-# ------------------------------------------------------------------------------
-# Release 1.2 ECO
-# ------------------------------------------------------------------------------
-
-# Release 1.2 adds the reset crossing fix (eco/README.rst) to both revisions,
-# each as a functional ECO on its routed release 1.1 layout. Both layouts are
-# the start of release 1.3 and must equal the release's by checksum.
-V12_BUILD       := $(BUILD)/v1.2
-CLAMP_V12_BUILD := $(ECO_BUILD)/v1.2
-CLAMP_V12_FILES := $(addprefix $(CLAMP_V12_BUILD)/rtl/,$(RTL_NAMES))
-
-$(CLAMP_V12_FILES): $(CLAMP_V12_BUILD)/rtl/.patched ;
-
-$(CLAMP_V12_BUILD)/rtl/.patched: $(V12_FILES) eco/edge_clamp.patch
-	$(call patched_rtl,$(CLAMP_V12_BUILD),$(V12_RTL),eco/edge_clamp.patch)
-
-$(eval $(call eco_layout,$(V12_BUILD),designs/vp8_me_1.2.json,$(V12_FILES),$(BUILD)/final,$(BUILD)/scan_chains/chains.txt))
-$(eval $(call eco_layout,$(CLAMP_V12_BUILD),designs/vp8_me_eco_1.2.json,$(CLAMP_V12_FILES),$(ECO_BUILD)/final,$(ECO_BUILD)/final/chains.txt))
-
-# ------------------------------------------------------------------------------
-# Release 1.3 ECO
-# ------------------------------------------------------------------------------
-
-# Release 1.3 adds the configuration crossing fix (eco/README.rst) to both
-# revisions, each as a functional ECO on its routed release 1.2 layout.
-FIX_BUILD       := $(BUILD)/v1.3
-CLAMP_FIX_BUILD := $(ECO_BUILD)/v1.3
-FIX_FINAL       := $(FIX_BUILD)/final/$(DESIGN)
-CLAMP_FIX_FINAL := $(CLAMP_FIX_BUILD)/final/$(DESIGN)
-CLAMP_FIX_FILES := $(addprefix $(CLAMP_FIX_BUILD)/rtl/,$(RTL_NAMES))
-ECO_DESIGN      := designs/vp8_me_eco.json
-
-# Release 1.4 layouts (section Release 1.4 below), which the hand-off, the
-# sign-off and the project's checks take
-SPARE_PLAN        := flow/spares.txt
-SPARE_BUILD       := $(BUILD)/v1.4
-CLAMP_SPARE_BUILD := $(ECO_BUILD)/v1.4
-SPARE_FINAL       := $(SPARE_BUILD)/final/$(DESIGN)
-CLAMP_SPARE_FINAL := $(CLAMP_SPARE_BUILD)/final/$(DESIGN)
-
-$(CLAMP_FIX_FILES): $(CLAMP_FIX_BUILD)/rtl/.patched ;
-
-$(CLAMP_FIX_BUILD)/rtl/.patched: $(wildcard rtl/*.v) eco/edge_clamp.patch
-	$(call patched_rtl,$(CLAMP_FIX_BUILD),rtl,eco/edge_clamp.patch)
-
-$(eval $(call eco_layout,$(FIX_BUILD),design.json,$(wildcard rtl/*.v),$(V12_BUILD)/final,$(V12_BUILD)/final/chains.txt))
-$(eval $(call eco_layout,$(CLAMP_FIX_BUILD),$(ECO_DESIGN),$(CLAMP_FIX_FILES),$(CLAMP_V12_BUILD)/final,$(CLAMP_V12_BUILD)/final/chains.txt))
-
-eco-rtl: $(CLAMP_FIX_FILES)
-
-# The revision's bench runs on its release 1.3 RTL
-eco-bench: eco-rtl
-	$(call simulate,$(CLAMP_FIX_BUILD)/rtl,$(CLAMP_FIX_BUILD)/bench,ECO_RUNS)
-
-eco-synth: $(CLAMP_FIX_BUILD)/synth/$(DESIGN).v
-
-eco-layout: $(call eco_handoff,$(CLAMP_SPARE_BUILD))
-	python3 scripts/clock_table.py $(CLAMP_SPARE_BUILD)/clocks --out $(CLAMP_SPARE_BUILD)/clocks/clock_table.txt
-
-fix-layout: $(call eco_handoff,$(SPARE_BUILD)) $(SPARE_FINAL).png
-	python3 scripts/clock_table.py $(SPARE_BUILD)/clocks --out $(SPARE_BUILD)/clocks/clock_table.txt
-
-# The release 1.1, 1.2 and 1.3 layouts that the later releases start from
-# must equal the releases' by checksum, and so must their sources.
-start-layout: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/final/$(DESIGN).odb $(V12_BUILD)/final/$(DESIGN).odb \
-              $(CLAMP_V12_BUILD)/final/$(DESIGN).odb $(FIX_FINAL).odb $(CLAMP_FIX_FINAL).odb
-	cd $(BUILD) && md5sum -c $(CURDIR)/eco/release_1.1_layout.md5
-	cd $(BUILD) && md5sum -c $(CURDIR)/eco/release_1.2_layout.md5
-	cd $(BUILD) && md5sum -c $(CURDIR)/eco/release_1.3_layout.md5
-
-check-start-rtl: $(START_RTL)/.patched
-	cd $(BUILD)/v1.2 && md5sum --quiet -c $(CURDIR)/eco/release_1.2.md5
-	cd $(BUILD)/v1.1 && md5sum --quiet -c $(CURDIR)/eco/release_1.1.md5
-
-# Equivalence of each routed netlist with its RTL
-fix-equiv: $(SPARE_FINAL).odb
-	$(MAKE) --no-print-directory equiv-netlist DESIGN_JSON=design.json \
-	  EQUIV_NETLIST=$(SPARE_FINAL).v EQUIV_STAGES=$(FIX_BUILD)/synth/stages EQUIV_OUT=$(SPARE_BUILD)/equiv
-
-eco-equiv: $(CLAMP_SPARE_FINAL).odb
-	$(MAKE) --no-print-directory equiv-netlist DESIGN_JSON=$(ECO_DESIGN) \
-	  EQUIV_NETLIST=$(CLAMP_SPARE_FINAL).v EQUIV_STAGES=$(CLAMP_FIX_BUILD)/synth/stages EQUIV_OUT=$(CLAMP_SPARE_BUILD)/equiv
-
-# Shift through every chain of each routed netlist
-fix-scan-sim: $(SPARE_FINAL).odb
-	$(MAKE) --no-print-directory scan-sim BUILD=$(SPARE_BUILD) SCAN_LISTING=$(SPARE_BUILD)/final/chains.txt \
-	  SCAN_NETLIST=$(SPARE_FINAL).v -o $(SPARE_BUILD)/scan_chains/$(DESIGN).odb
-
-eco-scan-sim: $(CLAMP_SPARE_FINAL).odb
-	$(MAKE) --no-print-directory scan-sim BUILD=$(CLAMP_SPARE_BUILD) SCAN_LISTING=$(CLAMP_SPARE_BUILD)/final/chains.txt \
-	  SCAN_NETLIST=$(CLAMP_SPARE_FINAL).v -o $(CLAMP_SPARE_BUILD)/scan_chains/$(DESIGN).odb
-
-eco-signoff: eco-layout
-	status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-equiv eco-scan-sim check-pins check-pins-fault check-views check-views-fault \
-	  || status=1; \
-	exit $$status
-
-# ------------------------------------------------------------------------------
-# Release 1.4: spare cells and the metal-only revision
-# ------------------------------------------------------------------------------
-
-.PHONY: spare-dry-run spare-layout spare-revision
-
-# Base 1.4 is the routed release 1.3 base with the spare cells of the plan
-# added (floorplan document, section 6). The edge clamp revision 1.4
-# is the revision's release 1.3 netlist as a netlist update of base 1.4,
-# recorded but not kept, with its gates mapped onto the spare types and
-# carried out by rewiring spares in metal and vias only.
+# Base 2.0 is the layout flow's final layout, with the spares of the plan
+# placed after global placement (floorplan document, section 6). The edge
+# clamp revision 2.0 is rtl/ with eco/edge_clamp.patch, synthesized and
+# recorded as a netlist update of base 2.0 but not kept: its gates are
+# mapped onto the spare types and carried out by rewiring spares in metal
+# and vias only.
+SPARE_BUILD        := $(BUILD)
+CLAMP_SPARE_BUILD  := $(BUILD)/clamp
+SPARE_FINAL        := $(SPARE_BUILD)/final/$(DESIGN)
+CLAMP_SPARE_FINAL  := $(CLAMP_SPARE_BUILD)/final/$(DESIGN)
 CLAMP_SPARE_LAYOUT := $(CLAMP_SPARE_BUILD)/layout
+CLAMP_FILES        := $(addprefix $(CLAMP_SPARE_BUILD)/rtl/,$(RTL_NAMES))
+ECO_DESIGN         := designs/vp8_me_eco.json
 CELL_LIB_SLOW      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EDIT_HOOKS         := tools/hooks/open_edits.tcl tools/hooks/route_edits.tcl tools/hooks/functional_eco.tcl
 
 # Gate types of the plan, onto which a patch is mapped
 SPARE_GATES := $(sort $(shell awk '$$1 == "cell" && $$3 !~ /sdf|antenna/ { print $$3 }' $(SPARE_PLAN)))
 
-$(SPARE_FINAL).odb: $(FIX_FINAL).odb $(SPARE_PLAN) flow/spare_base.tcl flow/eco_trace.tcl $(FLOW_FILES) \
-                    $(SDC_FILES) $(EDIT_HOOKS)
-	$(call layout_script,spare_base,$(SPARE_BUILD)/final/spare_base.log,START_DIR=$(FIX_BUILD)/final \
-	  START_CHAINS=$(FIX_BUILD)/final/chains.txt STAGE_DIR=$(SPARE_BUILD)/final SPARE_PLAN=$(SPARE_PLAN))
-
 $(eval $(call handoff_rules,$(SPARE_BUILD)))
 
-# A netlist update recorded in folder $(1): the revision's release 1.3
-# netlist $(2) with the scan of the routed layout in folder $(3)
+# The patch must apply without fuzz.
+$(CLAMP_FILES): $(CLAMP_SPARE_BUILD)/rtl/.patched ;
+
+$(CLAMP_SPARE_BUILD)/rtl/.patched: $(wildcard rtl/*.v) eco/edge_clamp.patch
+	$(call patched_rtl,$(CLAMP_SPARE_BUILD),rtl,eco/edge_clamp.patch,-F0)
+
+$(CLAMP_SPARE_BUILD)/synth/$(DESIGN).v: $(CLAMP_FILES) $(SDC_FILES) $(FLOW_FILES) $(TOOL_FILES)
+	$(MAKE) --no-print-directory synth BUILD=$(CLAMP_SPARE_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+
+eco-rtl: $(CLAMP_FILES)
+
+eco-bench: eco-rtl
+	$(call simulate,$(CLAMP_SPARE_BUILD)/rtl,$(CLAMP_SPARE_BUILD)/bench,ECO_RUNS)
+
+eco-synth: $(CLAMP_SPARE_BUILD)/synth/$(DESIGN).v
+
+# A netlist update recorded in folder $(1): the revision's netlist $(2)
+# with the scan of the routed layout in folder $(3)
 define netlist_diff
 $(1)/target.v: $(2) $(3)/$(DESIGN).odb scripts/eco_netlist.py
 	mkdir -p $(1)
@@ -355,7 +292,7 @@ $(1)/diff.txt: $(1)/target.v flow/netlist_diff.tcl $$(EDIT_HOOKS)
 	$$(call layout_script,netlist_diff,$(1)/netlist_diff.log,START_DIR=$(3) DIFF_DIR=$(1))
 endef
 
-$(eval $(call netlist_diff,$(CLAMP_SPARE_LAYOUT),$(CLAMP_FIX_BUILD)/synth/$(DESIGN).v,$(SPARE_BUILD)/final))
+$(eval $(call netlist_diff,$(CLAMP_SPARE_LAYOUT),$(CLAMP_SPARE_BUILD)/synth/$(DESIGN).v,$(SPARE_BUILD)/final))
 
 $(CLAMP_SPARE_LAYOUT)/patch.v: $(CLAMP_SPARE_LAYOUT)/diff.txt scripts/spare_patch.py
 	python3 scripts/spare_patch.py logic --diff $< --liberty $(CELL_LIB_SLOW) --out $@ \
@@ -378,13 +315,50 @@ $(eval $(call handoff_rules,$(CLAMP_SPARE_BUILD)))
 spare-layout: $(call eco_handoff,$(SPARE_BUILD))
 spare-revision: $(call eco_handoff,$(CLAMP_SPARE_BUILD))
 
-# Dry run: the revision's release 1.3 netlist as an update of the base 1.3
-# layout, its gates mapped onto the spare types, whole and by part (the
-# window unit's and the APB side's, by the places that the update gives)
-DRY_RUN      := $(BUILD)/spares/dry_run
-DRY_PARTS    := window:850,780,1400,1550 apb:1330,250,1500,600
+eco-layout: $(call eco_handoff,$(CLAMP_SPARE_BUILD))
+	python3 scripts/clock_table.py $(CLAMP_SPARE_BUILD)/clocks --out $(CLAMP_SPARE_BUILD)/clocks/clock_table.txt
 
-$(eval $(call netlist_diff,$(DRY_RUN),$(CLAMP_FIX_BUILD)/synth/$(DESIGN).v,$(FIX_BUILD)/final))
+fix-layout: $(call eco_handoff,$(SPARE_BUILD)) $(SPARE_FINAL).png
+	python3 scripts/clock_table.py $(SPARE_BUILD)/clocks --out $(SPARE_BUILD)/clocks/clock_table.txt
+
+# Equivalence of each routed netlist with its RTL
+fix-equiv: $(SPARE_FINAL).odb
+	$(MAKE) --no-print-directory equiv-netlist DESIGN_JSON=design.json \
+	  EQUIV_NETLIST=$(SPARE_FINAL).v EQUIV_STAGES=$(SPARE_BUILD)/synth/stages EQUIV_OUT=$(SPARE_BUILD)/equiv
+
+eco-equiv: $(CLAMP_SPARE_FINAL).odb
+	$(MAKE) --no-print-directory equiv-netlist DESIGN_JSON=$(ECO_DESIGN) \
+	  EQUIV_NETLIST=$(CLAMP_SPARE_FINAL).v EQUIV_STAGES=$(CLAMP_SPARE_BUILD)/synth/stages \
+	  EQUIV_OUT=$(CLAMP_SPARE_BUILD)/equiv
+
+# Shift through every chain of each routed netlist
+fix-scan-sim: $(SPARE_FINAL).odb
+	$(MAKE) --no-print-directory scan-sim BUILD=$(SPARE_BUILD)/final_scan SCAN_LISTING=$(SPARE_BUILD)/final/chains.txt \
+	  SCAN_NETLIST=$(SPARE_FINAL).v -o $(SPARE_BUILD)/final_scan/scan_chains/$(DESIGN).odb
+
+eco-scan-sim: $(CLAMP_SPARE_FINAL).odb
+	$(MAKE) --no-print-directory scan-sim BUILD=$(CLAMP_SPARE_BUILD) SCAN_LISTING=$(CLAMP_SPARE_BUILD)/final/chains.txt \
+	  SCAN_NETLIST=$(CLAMP_SPARE_FINAL).v -o $(CLAMP_SPARE_BUILD)/scan_chains/$(DESIGN).odb
+
+eco-signoff: eco-layout
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv eco-scan-sim check-pins check-pins-fault check-views check-views-fault \
+	  || status=1; \
+	exit $$status
+
+# Dry run: the revision's netlist as an update of a first base 2.0 layout
+# built without spares, its gates mapped onto the spare types, whole and by
+# part (the window unit's and the APB side's, by the places that the update
+# gives)
+DRY_BASE  := $(BUILD)/spares/dry_base
+DRY_RUN   := $(BUILD)/spares/dry_run
+DRY_PARTS := window:850,780,1400,1550 apb:1250,250,1500,750
+
+$(DRY_BASE)/final/$(DESIGN).odb: $(RTL_FILES) $(SDC_FILES) $(FLOW_FILES) $(TOOL_FILES) doc/integration.rst
+	$(MAKE) --no-print-directory $@ BUILD=$(DRY_BASE) SPARE_PLAN=flow/spares_none.txt
+
+$(eval $(call netlist_diff,$(DRY_RUN),$(CLAMP_SPARE_BUILD)/synth/$(DESIGN).v,$(DRY_BASE)/final))
 
 spare-dry-run: $(DRY_RUN)/diff.txt scripts/spare_patch.py tools/spare_map.tcl
 	for part in $(DRY_PARTS); do \
@@ -399,7 +373,7 @@ spare-map-part:
 
 .PHONY: spare-pictures spare-pictures-fault
 
-# Spares of base 1.4 by region, and the wiring that the edge clamp revision
+# Spares of base 2.0 by region, and the wiring that the edge clamp revision
 # puts on them (doc/spares_base.png, doc/spares_revision.png)
 spare-pictures: $(BUILD)/spares/base.png $(BUILD)/spares/revision.png
 
@@ -420,27 +394,6 @@ spare-pictures-fault: $(SPARE_FINAL).odb
 	grep -q 'masters are in no LEF given' $(BUILD)/spares/picture_fault.txt
 	test ! -e $(BUILD)/spares/fault.png
 
-.PHONY: spare-trial
-
-# One spare of each kind on the release 1.3 base, through the sign-off
-# command's equivalence, structure, crossing and constraint checks and the
-# shift test of every chain, as the first look at spares before the plan's
-# are placed. The trial layout stands in its own build folder, beside a link
-# to the release 1.3 base that the configuration names.
-SPARE_TRIAL := $(BUILD)/spares/trial
-
-spare-trial: $(FIX_FINAL).odb flow/spares_trial.txt flow/spare_base.tcl
-	rm -rf $(SPARE_TRIAL) && mkdir -p $(SPARE_TRIAL)/v1.4/final
-	ln -s $(abspath $(FIX_BUILD)) $(SPARE_TRIAL)/v1.3
-	$(call layout_script,spare_base,$(SPARE_TRIAL)/v1.4/final/spare_base.log,START_DIR=$(FIX_BUILD)/final \
-	  START_CHAINS=$(FIX_BUILD)/final/chains.txt STAGE_DIR=$(SPARE_TRIAL)/v1.4/final SPARE_PLAN=flow/spares_trial.txt)
-	$(call gds_merge,$(SPARE_TRIAL)/v1.4/final/$(DESIGN))
-	signoff run signoff/$(DESIGN).toml -D build=$(SPARE_TRIAL) --only equiv,structure,crossings,constrained \
-	  -j $(THREADS) --out $(SPARE_TRIAL)/signoff > $(SPARE_TRIAL)/signoff.log 2>&1 || { tail -20 $(SPARE_TRIAL)/signoff.log; exit 1; }
-	grep -v '^  ' $(SPARE_TRIAL)/signoff.log
-	$(MAKE) --no-print-directory scan-sim BUILD=$(SPARE_TRIAL)/v1.4 SCAN_LISTING=$(SPARE_TRIAL)/v1.4/final/chains.txt \
-	  SCAN_NETLIST=$(SPARE_TRIAL)/v1.4/final/$(DESIGN).v -o $(SPARE_TRIAL)/v1.4/scan_chains/$(DESIGN).odb
-
 .PHONY: spare-report spare-report-fault
 
 SPARE_LEFS = --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS))
@@ -457,7 +410,7 @@ spare-report: $(SPARE_FINAL).odb $(CLAMP_SPARE_FINAL).odb
 	tail -n 1 $(BUILD)/spares/base.txt $(BUILD)/spares/revision.txt; \
 	exit $$status
 
-# A copy of base 1.4 without the spares of region b must fail on that
+# A copy of base 2.0 without the spares of region b must fail on that
 # region's least free count, and on nothing it cannot read.
 spare-report-fault: $(SPARE_FINAL).odb
 	mkdir -p $(BUILD)/spares
@@ -488,15 +441,15 @@ rdc-check: $(SPARE_FINAL).odb $(CLAMP_SPARE_FINAL).odb
 	tail -1 $(BUILD)/rdc/revision.txt; \
 	exit $$status
 
-# Both release 1.1 layouts must fail, exactly (not for want of an input), at
+# Both release 1.1 netlists must fail, exactly (not for want of an input), at
 # the APB reset clearing the core's flag (S4), the core reset clearing the
 # pclk flags (S6), and the held lambda that the APB reset clears under the
 # core's load.
-rdc-check-fault: $(BUILD)/final/$(DESIGN).odb $(ECO_BUILD)/final/$(DESIGN).odb
+rdc-check-fault: $(BUILD)/v1.1/synth/$(DESIGN).v $(BUILD)/v1.1/clamp/synth/$(DESIGN).v
 	mkdir -p $(BUILD)/rdc
-	for layout in final clamp/final; do \
-	  out=$(BUILD)/rdc/release_1.1_$$(echo $$layout | tr / _).txt; \
-	  python3 scripts/rdc_check.py $(BUILD)/$$layout/$(DESIGN).v $(RDC_ARGS) > $$out; \
+	for netlist in v1.1 v1.1/clamp; do \
+	  out=$(BUILD)/rdc/release_1.1_$$(echo $$netlist | tr ./ __).txt; \
+	  python3 scripts/rdc_check.py $(BUILD)/$$netlist/synth/$(DESIGN).v $(RDC_ARGS) > $$out; \
 	  test $$? -eq 1 || exit 1; \
 	  tail -1 $$out; \
 	  test $$(grep -c 'u_apb_reset.u_sync.second.* -> .*u_receiver.u_apb_alive_sync.\(first\|second\).*/RESET_B: cleared by the other domain' $$out) = 2 || exit 1; \
@@ -541,8 +494,6 @@ clock-report-fault: $(call clock_reports,$(SPARE_BUILD)/clocks)
 # ------------------------------------------------------------------------------
 
 .PHONY: check-pins check-pins-fault
-
-PIN_DOC := doc/integration.rst
 
 # The pin table of the integration notes against the abstract of each
 # revision, the base first. A missing abstract fails, and no layout is built.
@@ -710,7 +661,7 @@ define gds_merge
 	  --out $(1).gds > $(dir $(1))gds.log 2>&1 || { tail -20 $(dir $(1))gds.log; exit 1; }
 endef
 
-# Base 1.4: GDS, a timing view for each corner, the abstract, each mode's
+# Base 2.0: GDS, a timing view for each corner, the abstract, each mode's
 # constraints and the clock report (rules of handoff_rules)
 gds: $(SPARE_FINAL).gds
 
@@ -718,9 +669,9 @@ views: $(call eco_handoff,$(SPARE_BUILD))
 
 final: fix-layout
 
-# Sign-off reads the final DEF and GDS of each release 1.4 layout with its
-# revision's release 1.3 netlist, and compares the layout with its start:
-# base 1.4 with the release 1.3 base, revision 1.4 with base 1.4.
+# Sign-off reads the final DEF and GDS of each release 2.0 layout with its
+# revision's netlist, and compares the layout with its start: base 2.0 with
+# base 1.4 (outline, pins and top metal), revision 2.0 with base 2.0.
 # SIGNOFF_FLAGS adds options to the whole run, such as --release. The
 # project's own checks run even when the sign-off command fails, so that
 # every miss is seen in one run. make signoff signs off the base and then
@@ -729,14 +680,75 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory base-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory power-check power-check-fault || status=1; \
 	exit $$status
 
-base-signoff: fix-layout
+# ------------------------------------------------------------------------------
+# Extra DRC rules
+# ------------------------------------------------------------------------------
+
+.PHONY: drc-extra
+
+# The kit's extra DRC rules, which the release bars leave out on a block of
+# this size, run on one core for well over an hour a layout. Each layout's
+# drc check with them runs in the background as soon as its GDS exists, in
+# a folder of its own and within DRC_EXTRA_LIMIT, and a run cut off by the
+# limit fails.
+DRC_EXTRA_LIMIT := 4h
+
+drc-extra: $(SPARE_FINAL).gds $(CLAMP_SPARE_FINAL).gds
+	mkdir -p $(BUILD)/drc_extra
+	status=0; \
+	for name in $(DESIGN) $(DESIGN)_eco; do \
+	  ( timeout $(DRC_EXTRA_LIMIT) signoff run signoff/$$name.drc_extra.toml -D build=$(BUILD) --only drc -j 1 \
+	      --out $(BUILD)/drc_extra/$$name > $(BUILD)/drc_extra/$$name.log 2>&1; \
+	    echo "exit $$?" >> $(BUILD)/drc_extra/$$name.log ) & \
+	done; \
+	wait; \
+	for name in $(DESIGN) $(DESIGN)_eco; do \
+	  grep -v '^  ' $(BUILD)/drc_extra/$$name.log | tail -4; \
+	  grep -qx 'exit 0' $(BUILD)/drc_extra/$$name.log || status=1; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Counted power estimate
+# ------------------------------------------------------------------------------
+
+.PHONY: power-check power-check-fault
+
+# Each revision's estimate with counted memory accesses (scripts/power_breakdown.py)
+# must be at most 90% of release 1.4's, which signoff/power_reference.txt
+# records from run r21. It reads the sign-off command's power output.
+POWER_REFERENCE := signoff/power_reference.txt
+POWER_FAULT     := $(BUILD)/power_fault
+
+power-check:
+	mkdir -p $(BUILD)/power
+	status=0; \
+	for name in $(DESIGN) $(DESIGN)_eco; do \
+	  python3 scripts/power_breakdown.py $(BUILD)/signoff/$$name --out $(BUILD)/power/$$name.txt || status=1; \
+	  python3 scripts/power_check.py --estimate $(BUILD)/signoff/$$name --reference $(POWER_REFERENCE) \
+	    --limit 0.90 || status=1; \
+	done; \
+	exit $$status
+
+# Against a copy of the reference whose base estimate is 80 mW, which
+# release 2.0 cannot be 10% below, the base must fail on the limit.
+power-check-fault:
+	rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)
+	sed -E 's/^(revision $(DESIGN) .* estimate_mw )[0-9.]+$$/\180.000/' $(POWER_REFERENCE) > $(POWER_FAULT)/reference.txt
+	test $$(grep -c ' estimate_mw 80.000$$' $(POWER_FAULT)/reference.txt) -eq 1
+	! python3 scripts/power_check.py --estimate $(BUILD)/signoff/$(DESIGN) --reference $(POWER_FAULT)/reference.txt \
+	  --limit 0.90 > $(POWER_FAULT)/check.log
+	grep -x 'power_check: FAIL estimate is .* % of the reference, above the limit of 90 %' $(POWER_FAULT)/check.log
+
+base-signoff: fix-layout $(RELEASE_14_DEF)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory start-layout check-start-rtl check-floorplan fix-equiv fix-scan-sim xcheck \
+	$(MAKE) --no-print-directory check-start-rtl check-floorplan fix-equiv fix-scan-sim xcheck \
 	  xcheck-netlist route-usage clock-report-fault rdc-check rdc-check-fault crossing-sim crossing-sim-fault \
-	  bench-fault spare-report spare-report-fault || status=1; \
+	  bench-fault spare-report spare-report-fault trace-check trace-check-fault || status=1; \
 	exit $$status
 
 signoff-timing: fix-layout
@@ -767,7 +779,7 @@ xcheck:
 	$(call simulate_gates,$(BUILD)/xcheck/rtl_smoke.log,XCHECK PASS,$(XCHECK_RTL) $(XCHECK_BENCH),$(XCHECK_TOPS),+test=smoke)
 	$(call simulate_gates,$(BUILD)/xcheck/rtl_resets.log,XCHECK PASS,$(XCHECK_RTL) $(XCHECK_BENCH),$(XCHECK_TOPS),+test=resets +seed=8)
 
-xcheck-netlist: $(FIX_BUILD)/synth/$(DESIGN).v
+xcheck-netlist: $(BUILD)/synth/$(DESIGN).v
 	$(call simulate_gates,$(BUILD)/xcheck/netlist_smoke.log,XCHECK PASS,$< $(XCHECK_BENCH),$(XCHECK_TOPS),+test=smoke)
 	$(call simulate_gates,$(BUILD)/xcheck/netlist_resets.log,XCHECK PASS,$< $(XCHECK_BENCH),$(XCHECK_TOPS),+test=resets +seed=8)
 
@@ -783,7 +795,7 @@ crossing-sim:
 	mkdir -p $(BUILD)/crossing
 	for seed in $(CROSSING_SEEDS); do \
 	  timeout $(CROSSING_WALL) $(MAKE) --no-print-directory crossing-run CROSSING_RTL=rtl \
-	    CROSSING_LOG=$(BUILD)/crossing/release_1.3_$$seed.log SEED=$$seed || exit 1; \
+	    CROSSING_LOG=$(BUILD)/crossing/release_2.0_$$seed.log SEED=$$seed || exit 1; \
 	done
 
 # Every run must fail on the release 1.2 sources, at the writes set up at the
@@ -815,6 +827,59 @@ xcheck-fault:
 	! cmp -s rtl/me_result_format.v $(BUILD)/xcheck_fault/rtl/me_result_format.v
 	! $(MAKE) --no-print-directory xcheck BUILD=$(BUILD)/xcheck_fault XCHECK_RTL=$(BUILD)/xcheck_fault/rtl
 	grep -m 1 'XCHECK unknown res_valid' $(BUILD)/xcheck_fault/xcheck/rtl_smoke.log
+
+# ------------------------------------------------------------------------------
+# Output trace against release 1.4
+# ------------------------------------------------------------------------------
+
+# Every output port must carry release 1.4's value at every clk and pclk edge
+# of every bench run, valid or not, in both revisions. Release 1.4's sources
+# come from its commit, so the check fails in a checkout without it.
+# TRACE_RTL and TRACE_CLAMP_RTL are the folders under test, and TRACE_NAME
+# names their folder of logs and traces.
+TRACE_BUILD     := $(BUILD)/trace
+TRACE_RTL       ?= rtl
+TRACE_CLAMP_RTL ?= $(CLAMP_SPARE_BUILD)/rtl
+TRACE_NAME      ?= release_2.0
+V13_CLAMP_RTL   := $(V13_DIR)/clamp/rtl
+
+.PHONY: trace-check trace-check-fault trace-compare
+
+$(V13_CLAMP_RTL)/.patched: $(V13_DIR)/rtl/.patched
+	$(call patched_rtl,$(V13_DIR)/clamp,$(V13_DIR)/rtl,$(V13_DIR)/commit/eco/edge_clamp.patch,)
+
+trace-check: $(V13_CLAMP_RTL)/.patched $(CLAMP_SPARE_BUILD)/rtl/.patched
+	rm -rf $(TRACE_BUILD)/$(TRACE_NAME)
+	$(call simulate_trace,$(V13_DIR)/rtl,$(TRACE_BUILD)/release_1.4/base,BENCH_RUNS)
+	$(call simulate_trace,$(V13_CLAMP_RTL),$(TRACE_BUILD)/release_1.4/clamp,ECO_RUNS)
+	$(call simulate_trace,$(TRACE_RTL),$(TRACE_BUILD)/$(TRACE_NAME)/base,BENCH_RUNS)
+	$(call simulate_trace,$(TRACE_CLAMP_RTL),$(TRACE_BUILD)/$(TRACE_NAME)/clamp,ECO_RUNS)
+	status=0; \
+	$(MAKE) --no-print-directory trace-compare TRACE_PART=base TRACE_RUNS="$(BENCH_RUNS)" || status=1; \
+	$(MAKE) --no-print-directory trace-compare TRACE_PART=clamp TRACE_RUNS="$(ECO_RUNS)" || status=1; \
+	exit $$status
+
+trace-compare:
+	status=0; \
+	for run in $(TRACE_RUNS); do \
+	  out=$(TRACE_BUILD)/$(TRACE_NAME)/$(TRACE_PART)/$$run.compare; \
+	  python3 scripts/trace_compare.py $(TRACE_BUILD)/release_1.4/$(TRACE_PART)/$$run.trace \
+	    $(TRACE_BUILD)/$(TRACE_NAME)/$(TRACE_PART)/$$run.trace > $$out 2>&1 || status=1; \
+	  echo "$(TRACE_PART) $$run: $$(head -1 $$out)"; \
+	done; \
+	exit $$status
+
+# A copy of rtl/ whose scan_out follows res_data outside shift passes every
+# bench run, and every trace of the base must differ from release 1.4's at
+# scan_out.
+TRACE_FAULT := $(BUILD)/trace_fault
+
+trace-check-fault: $(V13_CLAMP_RTL)/.patched $(CLAMP_SPARE_BUILD)/rtl/.patched
+	$(call patched_rtl,$(TRACE_FAULT),rtl,tb/faults/trace_fault.patch,)
+	! cmp -s rtl/vp8_me.v $(TRACE_FAULT)/rtl/vp8_me.v
+	! $(MAKE) --no-print-directory trace-check TRACE_RTL=$(TRACE_FAULT)/rtl TRACE_NAME=fault
+	grep -l -E '^TRACE FAIL line [0-9]+: p?clk edge [0-9]+, scan_out$$' $(TRACE_BUILD)/fault/base/*.compare \
+	  | wc -l | grep -x $(words $(BENCH_RUNS))
 
 # A copy of the RTL that answers a transfer held over presetn at pclk edge 4
 # must end the apb_rules run with the bench's check of the earliest answer

@@ -12,8 +12,9 @@ later reading of the plan and the requirements, S4 and S5 from a reading of
 the RTL against the interface document before release 1.0, and S6, the
 mirror of S4, from the reset-domain crossing rule written for release 1.2,
 S7 to S9 from a simulation of the APB register file and the command
-receiver alone at the real clock periods after release 1.2, and R10 to R13
-from a review of the plan for the spare cells of release 1.4. No
+receiver alone at the real clock periods after release 1.2, R10 to R13
+from a review of the plan for the spare cells of release 1.4, and R14 to
+R16 from a review of the plan for the power recovery of release 2.0. No
 requirement was eased for any finding. The column *Covered by* names the
 testbench run (section 3 of the testbench notes) or the layout run
 (``runs/``) that shows the fix.
@@ -123,4 +124,16 @@ R13  A spare count checked against the base's         medium   A least free coun
                                                                                                                       ``make spare-report-fault`` (a copy
                                                                                                                       of base 1.4 without region b's
                                                                                                                       spares fails)
+R14  The power figure shows a memory port's access    high     The recovery is judged on the command's figure (at    run r22 (accesses of every port and
+     power at the square of its duty, since MEN and            most 94.0 mW) and on an estimate that counts each     both figures of release 1.4); make
+     REN share a net: the bank reads show 17.1 mW              memory port's accesses (at least 10% below release    power-check and its fault in release
+     where counting gives 22.1 mW, so per-bank read            1.4's); REN and WEN stay on MEN's net                 run r24
+     enables would overstate the saving
+R15  Editing the window RTL breaks the edge clamp     medium   The patch is rebased onto the 2.0 RTL and applies     release run r24 from a clean clone
+     patch, and the older releases' sources, taken by          without fuzz; the sources of releases 1.1 and 1.2 are (revision RTL built with patch -F0,
+     reversing patches on rtl/, fail their checksums           taken from release 1.4's commit and checked against   crossing and reset crossing fault
+                                                               their checksums                                       runs)
+R16  The extra DRC rules on four layouts do not fit a medium   They run on both 2.0 layouts only, each started in    run r24 (start, end or limit and
+     session                                                   the background as soon as its GDS exists, with a      markers of each run)
+                                                               stated time limit
 ==== ================================================ ======== ===================================================== ====================================

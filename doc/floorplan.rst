@@ -6,10 +6,13 @@ Warta-ME motion estimation engine: floorplan
 ==========
 
 The engine is a flat block with 13 SRAM macros placed by data flow. Its
-outline is computed by the floorplan stage from the synthesized netlist, so
-that the standard cells (counted with their scan twins) and the macros cover
-52% of the core, with the core 1.6 times as wide as it is high. The long side
-runs west to east.
+outline was computed by the floorplan stage of release 1.0 from the
+synthesized netlist, so that the standard cells (counted with their scan
+twins) and the macros cover 52% of the core, with the core 1.6 times as wide
+as it is high. The long side runs west to east. Since release 2.0 the
+outline is given in rows and sites (447 rows of 5,626 sites), because the
+chip and the neighbouring blocks build against it, and the floorplan stage
+stops if the memories no longer fit.
 
 The following table gives the macro areas from the kit's views.
 
@@ -23,12 +26,13 @@ RM_IHPSG13_1P_256x64_c2_bm_bist 2     784.48 x 118.78   0.186
 Total                           13                      1.115
 =============================== ===== ================= ============
 
-The netlist of the frozen RTL has 1.07 mm2 of standard cells, and 0.18 mm2
-more once its flops are swapped for scan flops, so the core is
-2,700.5 x 1,689.7 um (4.56 mm2, aspect 1.60) and starting utilization is
-51.9%, counted as cells with scan flops plus macros over the core (floorplan
-stage of run r05). The die adds a margin of 10 um on each side. These
-figures are recomputed at every synthesis.
+The netlist of release 1.0 had 1.07 mm2 of standard cells, and 0.18 mm2
+more once its flops were swapped for scan flops, which gave the core of
+2,700.5 x 1,689.7 um (4.56 mm2, aspect 1.60) at 51.9% starting utilization
+(floorplan stage of run r05). The release 2.0 netlist has 1.02 mm2 and
+0.19 mm2 of scan growth, for 50.8% on the same core. The die adds a margin
+of 10 um on each side. ``make check-floorplan`` holds the starting
+utilization within 2 points of 52%.
 
 2. Macros
 =========
@@ -56,6 +60,35 @@ interpolator's cells lie in the spine and 39% in the south band.
 
 Every macro has a halo of 5 um in which no cell is placed.
 
+The floorplan stage computes the macro places from the core outline, and
+since release 2.0 takes the outline in rows and sites from release 1.4, the
+macros stand where they stood in release 1.4. The following table gives each
+memory's lower-left corner in die coordinates (DEF orientation), as placed
+in base 1.4. ``make check-floorplan`` fails when a placed memory differs from
+its row.
+
+.. memory table start
+
+============================ ========= ========= ====== ===============================
+Instance                     X (um)    Y (um)    Orient Macro
+============================ ========= ========= ====== ===============================
+u_decision.u_above_0.u_macro  1121.600  1582.220 N      RM_IHPSG13_1P_256x64_c2_bm_bist
+u_decision.u_above_1.u_macro  1926.080  1582.220 N      RM_IHPSG13_1P_256x64_c2_bm_bist
+u_window.u_bank_0.u_macro       50.080   449.925 FS     RM_IHPSG13_2P_256x32_c2_bm_bist
+u_window.u_bank_1.u_macro       50.080   672.895 N      RM_IHPSG13_2P_256x32_c2_bm_bist
+u_window.u_bank_2.u_macro       50.080   829.865 FS     RM_IHPSG13_2P_256x32_c2_bm_bist
+u_window.u_bank_3.u_macro       50.080  1052.835 N      RM_IHPSG13_2P_256x32_c2_bm_bist
+u_window.u_bank_4.u_macro     1967.730   449.925 FS     RM_IHPSG13_2P_256x32_c2_bm_bist
+u_window.u_bank_5.u_macro     1967.730   672.895 N      RM_IHPSG13_2P_256x32_c2_bm_bist
+u_window.u_bank_6.u_macro     1967.730   829.865 FS     RM_IHPSG13_2P_256x32_c2_bm_bist
+u_window.u_bank_7.u_macro     1967.730  1052.835 N      RM_IHPSG13_2P_256x32_c2_bm_bist
+u_window.u_coarse.u_macro      681.650  1564.030 N      RM_IHPSG13_2P_256x16_c2_bm_bist
+u_window.u_current_0.u_macro   455.840    11.340 FS     RM_IHPSG13_1P_64x64_c2_bm_bist
+u_window.u_current_1.u_macro  1480.320    11.340 FS     RM_IHPSG13_1P_64x64_c2_bm_bist
+============================ ========= ========= ====== ===============================
+
+.. memory table end
+
 The following picture gives the standard-cell density of the detailed
 placement of run r08 in 20 um bins, from white (empty) to black (full), with
 the memories in blue. It is written by ``scripts/density_map.py`` (``make
@@ -80,7 +113,10 @@ presetn, scan_*                      current memories
 ============================ ======= ============================================
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
-south edge.
+south edge. Release 1.0 placed them within these windows by the placement's
+pull. Since release 2.0 the floorplan stage places every pin where the pin
+table of the integration notes (section 2) puts it, as a 0.2 x 0.72 um shape
+on the die edge, and stops on a pin that the table lacks.
 
 4. Power grid and layers
 ========================

@@ -68,19 +68,23 @@ syntheses, so the unit figures above carry that noise.
 ======
 
 The base RTL stays as it is. ``make eco-rtl`` copies ``rtl/`` to
-``build/clamp/v1.2/rtl`` and applies ``edge_clamp.patch`` with ``patch -p1``.
-The revision's release 1.1 RTL in ``build/clamp/rtl`` is made the same way
-from the base's release 1.1 RTL (section 7). The following table lists the
-targets.
+``build/clamp/rtl`` and applies ``edge_clamp.patch`` with ``patch -p1 -F0``,
+so that a hunk whose context has moved fails rather than applying with fuzz.
+The patch was rebased onto the release 2.0 RTL, whose bank read enables
+changed the context of every bank hunk; the changes that it makes are those
+of release 1.1. The revision's release 1.1 RTL in ``build/v1.1/clamp/rtl``,
+which the reset crossing check's fault run takes, is made from the base's
+release 1.1 RTL with the patch of release 1.4's commit. The following table
+lists the targets.
 
 ============== =====================================================================
 Target         Function
 ============== =====================================================================
-eco-rtl        Patched copy of the RTL in build/clamp/v1.2/rtl
+eco-rtl        Patched copy of the RTL in build/clamp/rtl
 eco-bench      Testbench on the patched copy: the edge clamp cases and every base run
-eco-synth      Synthesis of the patched copy into build/clamp/v1.2/synth
-eco-layout     Layout ECO on the revision's release 1.1 layout, with GDS, views and
-               clock report, in build/clamp/v1.2
+eco-synth      Synthesis of the patched copy into build/clamp/synth
+eco-layout     Metal-only revision on base 2.0 (section 10), with GDS, views and
+               clock report, in build/clamp
 eco-equiv      Equivalence of the revision's routed netlist with the patched RTL
 eco-scan-sim   Shift through all eight chains of the revision's routed netlist
 eco-signoff    The sign-off command on ``vp8_me_eco``, then eco-equiv, eco-scan-sim
@@ -88,8 +92,8 @@ eco-signoff    The sign-off command on ``vp8_me_eco``, then eco-equiv, eco-scan-
 ============== =====================================================================
 
 The sign-off configuration ``signoff/vp8_me_eco.toml`` reads the patched copy
-through ``designs/vp8_me_eco.json`` and compares the final layout with the
-revision's routed release 1.1 layout.
+through ``designs/vp8_me_eco.json`` and compares the final layout with base
+2.0.
 
 4. Cases
 ========
@@ -115,6 +119,10 @@ without the second seed of the resets run, plus eco_edges and eco_off.
 
 5. Layout ECO
 =============
+
+Sections 5 to 9 describe releases 1.1 to 1.4, whose stages and make rules
+stay in release 1.4's commit (``make release-1.4`` builds its base layout
+from there). Release 2.0 is section 10.
 
 The revision's release 1.1 layout is an ECO on the routed, filled base
 database (``build/final``), made by ``flow/revision_eco.tcl``. Release 1.2

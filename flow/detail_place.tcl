@@ -17,7 +17,20 @@ dict for {layer adjustment} $layer_adjustments {
 buffer_ports
 
 detailed_placement
+
+# Spares are held while placement is improved, since their only nets are
+# the tie nets, which would pull them out of their regions and together.
+set spares [lmap inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set inst
+}]
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+}
 improve_placement
+foreach inst $spares {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 check_supplies
 check_constrained

@@ -35,6 +35,10 @@ save_stage final
 write_verilog -remove_cells [concat $fill_cells] $build_dir/final/$design.v
 write_sdc $build_dir/final/$design.sdc
 
+# No stage after stitching reorders a chain, so the stitching's listing
+# holds for the final layout, for the shift test and the revision.
+file copy -force $build_dir/scan_chains/chains.txt $build_dir/final/chains.txt
+
 # ------------------------------------------------------------------------------
 # Timing on extracted wires
 # ------------------------------------------------------------------------------

@@ -165,10 +165,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_area / $core_width}]
-
 # The memory rows and the bank stacks set the least outline.
 set north_height [expr {max($coarse_height, $above_height)}]
 set stack_height [expr {4 * $bank_height + 2 * $bank_channel + $bank_gap}]
@@ -176,21 +172,20 @@ set least_width [expr {max($coarse_width + 2 * $above_width + 2 * $macro_spacing
                            2 * $current_width + $south_window,
                            2 * ($bank_width + $stack_inset) + $south_window)}]
 set least_height [expr {$north_height + $stack_height + $current_height + 4 * $macro_halo}]
-if {$core_width < $least_width || $core_height < $least_height} {
-  puts "Floorplan: the memories need a core of at least [format %.1f $least_width] x [format %.1f $least_height] um"
-  set core_width [expr {max($core_width, $least_width)}]
-  set core_height [expr {max($core_area / $core_width, $least_height)}]
-}
 
 set site [[lindex [$db getLibs] 0] findSite CoreSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+set sites $core_sites
+set rows $core_rows
+if {$sites * $site_width < $least_width || $rows * $row_height < $least_height} {
+  error "Floorplan: the memories need a core of at least [format %.1f $least_width] x [format %.1f $least_height] um"
+}
 
 puts [format "Floorplan: cells %.0f um2, scan growth %.0f um2, memories %.0f um2" $cell_area $scan_growth $macro_area]
-puts [format "Floorplan: core %.2f x %.2f um, %d rows of %d sites" \
-  [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]
+puts [format "Floorplan: core %.2f x %.2f um, %d rows of %d sites, utilization %.3f" \
+  [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites \
+  [expr {($cell_area + $scan_growth + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site CoreSite
 
@@ -207,8 +202,6 @@ set core_right  [um [$core xMax]]
 set core_top    [um [$core yMax]]
 set core_centre [expr {($core_left + $core_right) / 2}]
 set die [$block getDieArea]
-set die_top   [um [$die yMax]]
-set die_right [um [$die xMax]]
 
 # ------------------------------------------------------------------------------
 # Memories
@@ -381,41 +374,49 @@ while {$swept} {
 puts "Floorplan: $tied memory pins on $ties tie cells, $removed idle buffers removed"
 
 # ------------------------------------------------------------------------------
-# Pins by interface
+# Pins
 # ------------------------------------------------------------------------------
 
-proc ports_named {args} {
-  set found {}
-  foreach bterm [$::block getBTerms] {
-    foreach pattern $args {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend found [$bterm getName]
-        break
-      }
-    }
+# Each pin goes where the pin table of the integration notes puts it, as a
+# shape on the die edge. The table gives the position along the edge in the
+# die's own coordinates.
+source $build_dir/floorplan/pin_places.tcl
+
+set tech [$db getTech]
+set edge_west  [$die xMin]
+set edge_south [$die yMin]
+set edge_east  [$die xMax]
+set width [dbu $pin_width]
+set depth [dbu $pin_depth]
+
+foreach place $pin_places {
+  lassign $place name side layer_name position
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "Floorplan: the pin table names $name, which the netlist lacks"
   }
-  lsort -dictionary $found
+  set layer [$tech findLayer $layer_name]
+  set along [dbu $position]
+  set pin [odb::dbBPin_create $bterm]
+  switch $side {
+    west  { odb::dbBox_create $pin $layer $edge_west [expr {$along - $width / 2}] \
+              [expr {$edge_west + $depth}] [expr {$along + $width / 2}] }
+    east  { odb::dbBox_create $pin $layer [expr {$edge_east - $depth}] [expr {$along - $width / 2}] \
+              $edge_east [expr {$along + $width / 2}] }
+    south { odb::dbBox_create $pin $layer [expr {$along - $width / 2}] $edge_south \
+              [expr {$along + $width / 2}] [expr {$edge_south + $depth}] }
+    default { error "Floorplan: no pins on the $side side" }
+  }
+  $pin setPlacementStatus PLACED
 }
 
-proc edge_span {low high} {
-  format "%.2f-%.2f" [expr {$low + $::pin_margin}] [expr {$high - $::pin_margin}]
+set unplaced [lmap bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  $bterm getName
+}]
+if {[llength $unplaced]} {
+  error "Floorplan: no place in the pin table for [join $unplaced {, }]"
 }
-
-# West: reference rows in the north band, current macroblock in the south band.
-set_io_pin_constraint -pin_names [ports_named ref_*] \
-  -region left:[edge_span $stack_top $die_top]
-set_io_pin_constraint -pin_names [ports_named cur_*] \
-  -region left:[edge_span 0 $stack_bottom]
-
-# East: results in the north band, below the north-east memory.
-set_io_pin_constraint -pin_names [ports_named res_*] \
-  -region right:[edge_span $stack_top [expr {$core_top - $above_height - $macro_halo}]]
-
-# South centre: APB, clocks, resets and scan between the current memories.
-set south_ports [ports_named apb_* scan_* clk rst_n pclk presetn]
-set_io_pin_constraint -pin_names $south_ports \
-  -region bottom:[edge_span [expr {$core_centre - $south_window / 2}] [expr {$core_centre + $south_window / 2}]]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+puts "Floorplan: [llength $pin_places] pins placed from the pin table"
 
 save_stage floorplan

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-load_stage global_place
+load_stage spare_place
 
 set_dont_use $dont_use_cells
 set db [ord::get_db]

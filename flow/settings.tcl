@@ -45,7 +45,15 @@ set macro_libs_fast [lmap master $macro_masters {kit_view lib $master _fast_1p32
 
 set utilization      0.52       ;# cells with scan flops plus macros over the core
 set aspect           1.6        ;# core width over height
+
+# The outline and pins are release 1.4's, which the chip and the neighbours
+# build against, so the core is given in rows and sites rather than sized
+# from the netlist.
+set core_rows        447        ;# rows of the release 1.4 core
+set core_sites       5626       ;# sites a row
 set core_margin      10.0       ;# die edge to core edge, um
+set pin_width        0.2        ;# pin shape across its edge, um
+set pin_depth        0.72       ;# pin shape into the die, um
 
 set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
@@ -64,10 +72,6 @@ set tie_fanout       8          ;# memory pins on one tie cell, the library's fa
 set tie_span         60.0       ;# widest spread of the pins on one tie cell, um
 set macro_spacing    20.0       ;# between memories along the north edge, um
 set south_window     240.0      ;# south-centre pin window between the current memories, um
-set pin_margin       10.0       ;# pins kept this far from a macro or a corner, um
-
-set pin_layer_horizontal Metal3 ;# west and east edges
-set pin_layer_vertical   Metal2 ;# south edge
 
 # Tracks on the cells' own grid (0.48 um in x, 0.42 um in y).
 set track_pitches {

@@ -33,6 +33,14 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The base holds its spares and ties dont_touch against its own repairs.
+# Rewiring them is this stage's work, and no repair runs here.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 run_hook open_edits
 
 # ------------------------------------------------------------------------------

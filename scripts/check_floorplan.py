@@ -183,6 +183,38 @@ def check_outline(report, start, settings, sizes, core):
                  f"core aspect {aspect:.2f}, target {settings['aspect']}")
 
 
+def memory_table(path):
+    text = Path(path).read_text()
+    found = re.search(r"^\.\. memory table start$(.*?)^\.\. memory table end$", text, re.M | re.S)
+    if not found:
+        raise SystemExit(f"check_floorplan: no memory table in {path}")
+    places = {}
+    for line in found[1].splitlines():
+        words = line.split()
+        if len(words) == 5 and words[0].startswith("u_"):
+            places[words[0]] = (float(words[1]), float(words[2]), words[3], words[4])
+    if not places:
+        raise SystemExit(f"check_floorplan: the memory table in {path} has no rows")
+    return places
+
+
+def check_memory_places(report, design, table):
+    placed = {name: component for name, component in design["components"].items()
+              if component["master"].startswith("RM_IHPSG13")}
+    moved = []
+    for name, (x, y, orient, master) in sorted(table.items()):
+        component = placed.get(name)
+        at = component and tuple(value / design["dbu"] for value in component["at"])
+        if not component or component["master"] != master or component["orient"] != orient \
+                or abs(at[0] - x) > 0.0005 or abs(at[1] - y) > 0.0005:
+            moved.append(name)
+    extra = sorted(set(placed) - set(table))
+    report.check(not moved and not extra,
+                 f"{len(table) - len(moved)} of {len(table)} memories at the places of the floorplan table"
+                 + (f", moved or changed: {', '.join(moved)}" if moved else "")
+                 + (f", not in the table: {', '.join(extra)}" if extra else ""))
+
+
 def check_memories(report, design, boxes, core, settings):
     components = design["components"]
     orient = {name: components[name]["orient"] for name in boxes}
@@ -383,8 +415,7 @@ def check_layers(report, design, settings, layers, limits):
     low, high = settings["signal_layers"].split("-")
     report.check(low in allowed and high in allowed and layers.index(low) <= layers.index(high),
                  f"signal layers {low} to {high} in the settings, top allowed {top}")
-    pin_layers = {settings["pin_layer_horizontal"], settings["pin_layer_vertical"]}
-    pin_layers |= {pin["layer"] for pin in design["pins"].values() if not pin["special"]}
+    pin_layers = {pin["layer"] for pin in design["pins"].values() if not pin["special"]}
     report.check(pin_layers <= set(allowed), f"signal pins on {', '.join(sorted(pin_layers))}")
 
 
@@ -397,6 +428,10 @@ FAULTS = {
     "bank flipped": (
         lambda text: re.sub(r"(- u_window\.u_bank_1\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )N ", r"\1FS ", text),
         r"FAIL  west stack orientations FS FS FS N",
+    ),
+    "memory moved": (
+        lambda text: re.sub(r"(- u_window\.u_bank_5\.u_macro \S+ \+ \w+ \( )(\d+)", lambda m: m[1] + str(int(m[2]) + 480), text),
+        r"FAIL  12 of 13 memories at the places of the floorplan table, moved or changed: u_window.u_bank_5.u_macro",
     ),
     "halo removed": (
         lambda text: re.sub(r"(- u_window\.u_coarse\.u_macro .*?) \+ HALO \d+ \d+ \d+ \d+", r"\1", text),
@@ -443,6 +478,7 @@ def main():
     parser.add_argument("--start", help="DEF of the floorplan stage (default: beside the placed one)")
     parser.add_argument("--settings", default=str(ROOT / "flow/settings.tcl"))
     parser.add_argument("--limits", default=str(ROOT / "signoff/vp8_me.limits.toml"))
+    parser.add_argument("--memories", default=str(ROOT / "doc/floorplan.rst"), help="document with the memory table")
     parser.add_argument("--faults", action="store_true", help="plant faults in copies and require each to be caught")
     options = parser.parse_args()
 
@@ -460,6 +496,7 @@ def main():
 
     report = Report()
     check_outline(report, start, settings, sizes, core_box(start))
+    check_memory_places(report, design, memory_table(options.memories))
     banks = check_memories(report, design, boxes, core, settings)
     check_keepouts(report, design, boxes, sizes, banks)
     check_pins(report, design, boxes, core, banks)

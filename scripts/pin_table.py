@@ -420,17 +420,38 @@ def check(doc, lef):
     return 0
 
 
+def places(doc, out):
+    rows = read_table(doc)
+    listed = expand(rows)
+    lines = ["# Pin places read from the pin table of " + doc + " by scripts/pin_table.py",
+             "set pin_places {"]
+    for name in sorted(listed, key=lambda name: (listed[name][0], listed[name][2], name)):
+        side, layer, position = listed[name]
+        lines.append(f"  {{{{{name}}} {side} {layer} {microns(position)}}}")
+    lines.append("}")
+    Path(out).write_text("\n".join(lines) + "\n")
+    print(f"pin_table: {len(listed)} pin places from {len(rows)} rows of {doc} written to {out}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--write", action="store_true", help="write the table from the abstract")
     mode.add_argument("--check", action="store_true", help="check the document's table against the abstract")
-    parser.add_argument("--lef", required=True, help="abstract of the block")
+    mode.add_argument("--places", action="store_true", help="write the table's pin places as a Tcl list")
+    parser.add_argument("--lef", help="abstract of the block (--write, --check)")
     parser.add_argument("--out", help="file to write, or whose marked table to replace (--write)")
     parser.add_argument("--doc", help="document holding the marked table (--check)")
     arguments = parser.parse_args()
 
     try:
+        if arguments.places:
+            if not arguments.doc or not arguments.out:
+                parser.error("--places needs --doc and --out")
+            return places(arguments.doc, arguments.out)
+        if not arguments.lef:
+            parser.error("--write and --check need --lef")
         if arguments.write:
             if not arguments.out:
                 parser.error("--write needs --out")

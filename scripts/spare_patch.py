@@ -265,6 +265,7 @@ def write_edits(args):
         lines.append(f'flop {tcl_item(name)} {cell["master"]} {x} {y} '
                      f'{{{" ".join(tcl_item(word) for word in conns)}}}')
     kept, moved_pins, reuses = reused_trees(args.base, removed, pins)
+    kept |= spare_feeders(args.base, removed)
     for net, cell, inverted in reuses:
         kind = 'reuse_inverted' if inverted else 'reuse'
         lines.append(f'{kind} {tcl_item(cell)} A {tcl_item(renamed.get(net, net))}')
@@ -335,6 +336,36 @@ def reused_trees(base_path, removed, pins):
         moved_pins |= {leaf for leaf, _ in leaves}
         reuses.append((nets.pop(), first, parities.pop()))
     return kept, moved_pins, reuses
+
+
+def spare_feeders(base_path, removed):
+    """Removed cells whose loads are all spares, or other such cells.
+
+    The revision's netlist has no spares, so the update removes them, and
+    with them the buffers that the base's repair put on the scan links into
+    spare flops. Both stay: the spares by name, these buffers here.
+    """
+    if not base_path:
+        return set()
+    _, instances = read_netlist(base_path)
+    cells = {plain(name): {pin: plain(net) for pin, net in conns.items()} for _, name, conns in instances}
+    loads = collections.defaultdict(list)
+    for name, conns in cells.items():
+        for pin, net in conns.items():
+            if pin not in ('X', 'Y', 'Q', 'Q_N', 'L_HI', 'L_LO'):
+                loads[net].append(name)
+    gone = {plain(name) for name, _ in removed if not SPARE.match(plain(name))}
+    feeders = set()
+    changed = True
+    while changed:
+        changed = False
+        for name in gone - feeders:
+            output = cells.get(name, {}).get('X') or cells.get(name, {}).get('Y')
+            users = loads.get(output, [])
+            if users and all(SPARE.match(user) or user in feeders for user in users):
+                feeders.add(name)
+                changed = True
+    return feeders
 
 
 def read_netlist(path):

@@ -8,35 +8,35 @@ design  = "design.json"
 [vars]
 build = "build"                    # another build folder: -D build=FOLDER
 
-# Base 1.4: the routed release 1.3 base with the planned spare cells added
+# Base 2.0: rtl/ through the whole flow, with the planned spare cells
 [files]
-synth = "$build/v1.3/synth/vp8_me.v"
-def   = "$build/v1.4/final/vp8_me.def"
-gds   = "$build/v1.4/final/vp8_me.gds"
+synth = "$build/synth/vp8_me.v"
+def   = "$build/final/vp8_me.def"
+gds   = "$build/final/vp8_me.gds"
 
 # ------------------------------------------------------------------------------
-# Frozen release 1.3 layout
+# Release 1.4 outline and pins held
 # ------------------------------------------------------------------------------
 
-# Every release 1.3 cell keeps its place, and outline, pins, macros, grid
-# and clock tree stay as routed, but for the spare flops on the tree's
-# leaves and the new leaf buffers that carry them. The top straps of the
-# grid are held by layer.
+# Base 2.0 is placed and routed anew from its own netlist, so cells, nets
+# and the clock tree are new. The outline, ports, pins and pin order that
+# the neighbours and the chip build against stay release 1.4's, and so do
+# the grid's top straps, which the chip's grid lands on. The memories are
+# placed by the same floorplan script on the same outline, which
+# make check-floorplan compares with the memory table of the floorplan
+# document.
 [frozen]
-start  = "$build/v1.3/final/vp8_me.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "$build/release_1.4/source/build/v1.4/final/vp8_me.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["spare_*"]
-reason = "the spare cells of the plan, their tie cells and the leaf buffers of spare flops are added (the stage lists them in build/v1.4/final/changes.rpt and spare_clocks.rpt); fill gives way where a spare goes"
 
 # ------------------------------------------------------------------------------
-# Targets of base 1.4
+# Targets of base 2.0
 # ------------------------------------------------------------------------------
 
-# No release 1.3 cell is removed, moved or resized; fill is not counted.
+# At least 10% below release 1.4's 104.4 mW on the workload (run r21)
 [[goal]]
-figure = "base_cells_changed"
-value  = "cells_removed + cells_moved + cells_resized"
-max    = 0
+figure = "power_mw"
+max    = 94.0
 
 # Modes, macros, scan, power, crossings and allowed structure: vp8_me.common.toml

@@ -8,22 +8,22 @@ design  = "designs/vp8_me_eco.json"
 [vars]
 build = "build"                    # another build folder: -D build=FOLDER
 
-# Revision 1.4: the revision's release 1.3 netlist carried out on the spare
-# cells of base 1.4, in metal and vias only
+# Revision 2.0: the revision's netlist carried out on the spare cells of
+# base 2.0, in metal and vias only
 [files]
-synth = "$build/clamp/v1.3/synth/vp8_me.v"
-def   = "$build/clamp/v1.4/final/vp8_me.def"
-gds   = "$build/clamp/v1.4/final/vp8_me.gds"
+synth = "$build/clamp/synth/vp8_me.v"
+def   = "$build/clamp/final/vp8_me.def"
+gds   = "$build/clamp/final/vp8_me.gds"
 
 # ------------------------------------------------------------------------------
-# Frozen base 1.4 layout
+# Frozen base 2.0 layout
 # ------------------------------------------------------------------------------
 
-# Every cell of base 1.4, fill included, stays in its place, and so do the
+# Every cell of base 2.0, fill included, stays in its place, and so do the
 # outline, pins, macros and clock tree: the revision shares every base layer
-# with base 1.4. The top straps of the grid are held by layer.
+# with base 2.0. The top straps of the grid are held by layer.
 [frozen]
-start  = "$build/v1.4/final/vp8_me.def"
+start  = "$build/final/vp8_me.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 
@@ -35,6 +35,11 @@ layers = ["TopMetal1", "TopVia1"]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_removed + cells_moved + cells_resized"
 max    = 0
+
+# At least 10% below release 1.4's 104.4 mW on the workload (run r21)
+[[goal]]
+figure = "power_mw"
+max    = 94.0
 
 # ------------------------------------------------------------------------------
 # Crossings of the revision

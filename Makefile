@@ -953,6 +953,7 @@ mutant-proofs-fault:
 	mkdir -p $(BUILD)/proofs
 	! tb/proofs/run.sh --fault --build $(BUILD)/proofs > $(BUILD)/proofs/fault.log
 	cat $(BUILD)/proofs/fault.log
+	grep -x 'survivor 27: failed (FAIL, .*, rd_data differs at step [0-9]*)' $(BUILD)/proofs/fault.log
 	grep -x 'survivor 93: failed (FAIL, .*, search_done differs at step [0-9]*)' $(BUILD)/proofs/fault.log
 	grep -c -x 'survivor \(94\|102\|106\): failed (FAIL, .*, pred_valid differs at step [0-9]*)' \
 	  $(BUILD)/proofs/fault.log | grep -x 3
@@ -980,8 +981,10 @@ ci-cases:
 # placement as well. The proof takes about 90 s, so its budget is cut to
 # 600 s to bound a run that finds no answer. The shift and four-state
 # simulations take under a minute together, so they run on every landing too.
-# The edge clamp revision's bench takes under a minute, so it runs too. Its
-# layout ECO needs the routed base, so it runs under make signoff only.
+# The edge clamp revision's bench takes under a minute, so it runs too, and
+# so does the output trace check against release 1.4 (about six minutes).
+# The revision's layout needs the routed base, so it runs under make signoff
+# only.
 ci:
 	mkdir -p $(BUILD)/ci
 	python3 model/test_model.py
@@ -996,4 +999,4 @@ ci:
 	$(call signoff_verdict,$(BUILD)/ci/early.log)
 	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist
 	$(MAKE) --no-print-directory crossing-sim crossing-sim-fault bench-fault
-	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-bench trace-check

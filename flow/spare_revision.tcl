@@ -484,6 +484,91 @@ foreach record $pins {
 close $report
 
 # ------------------------------------------------------------------------------
+# Taps on buffer trees
+# ------------------------------------------------------------------------------
+
+# The update may take a signal from a far leaf of the base's buffer tree,
+# such as the row address inverted at the east bank stack, which then
+# drives a long wire to the spare from a small cell. Such an input goes to
+# the point of the tree nearest the spare, up towards the tree's root, with
+# a free spare inverter where the parity differs.
+set tap_limit [dbu 250]
+set tap_report [open $reports/spare_taps.rpt w]
+
+proc tree_cell {inst} {
+  regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc free_inverter {place} {
+  set best ""
+  set best_distance Inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_inv_1" || ![is_free $inst]} continue
+    set d [distance $place [$inst getLocation]]
+    if {$d < $best_distance} {
+      set best_distance $d
+      set best $inst
+    }
+  }
+  return $best
+}
+
+set retapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]] || [is_free $inst]} continue
+  set here [$inst getLocation]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [is_tied $iterm]} continue
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || [string match spare_* [[$driver getInst] getName]]} continue
+    set cell [$driver getInst]
+    set best_distance [distance $here [$cell getLocation]]
+    if {$best_distance <= $tap_limit} continue
+
+    # Up the tree, through buffers and inverters of the base
+    set best_net ""
+    set parity 0
+    while {[tree_cell $cell]} {
+      incr parity [string match *inv* [[$cell getMaster] getName]]
+      set net [[$cell findITerm A] getNet]
+      set upper [driver_of $net]
+      if {$upper eq ""} break
+      set d [distance $here [[$upper getInst] getLocation]]
+      if {$d < $best_distance - [dbu 50]} {
+        set best_distance $d
+        set best_net $net
+        set best_parity [expr {$parity % 2}]
+      }
+      set cell [$upper getInst]
+    }
+    if {$best_net eq ""} continue
+
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    if {$best_parity} {
+      set inverter [free_inverter $here]
+      if {$inverter eq ""} {
+        error "no free spare inverter for the tap of [$inst getName]"
+      }
+      set tapped [odb::dbNet_create $block [$best_net getName]_tap_$retapped]
+      [$inverter findITerm A] disconnect
+      [$inverter findITerm A] connect $best_net
+      [$inverter findITerm Y] disconnect
+      [$inverter findITerm Y] connect $tapped
+      $iterm connect $tapped
+      puts $tap_report "[$inst getName]/[[$iterm getMTerm] getName]: $old -> [$best_net getName] through [$inverter getName]"
+    } else {
+      $iterm connect $best_net
+      puts $tap_report "[$inst getName]/[[$iterm getMTerm] getName]: $old -> [$best_net getName]"
+    }
+    incr retapped
+  }
+}
+close $tap_report
+puts "spare_revision: $retapped inputs taken nearer the root of their buffer tree"
+
+# ------------------------------------------------------------------------------
 # Buffers for spread nets
 # ------------------------------------------------------------------------------
 
@@ -627,8 +712,11 @@ foreach net $patch_nets {
   branch $net $sinks [$net getName]_root pool 1 [[[driver_of $net] getInst] getLocation]
   incr tree_count
 }
-# Nets of the layout that the patch loads over the fanout limit: the
-# spare loads go behind a free buffer of their own.
+# Nets of the layout that the patch loads over the fanout limit, or whose
+# driver is of the smallest size and has a spare load far away: the spare
+# loads go behind a free buffer of their own. Where they are far, the
+# buffer is a free one within 60 um of the driver, so that the weak driver
+# keeps a short wire; with none there, the net is left as it is.
 set input_nets {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]] || [is_free $inst]} continue
@@ -638,18 +726,34 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set near_limit [dbu 60]
 dict for {name net} $input_nets {
   set sinks [sinks_of $net]
-  if {[llength $sinks] <= $cts_cluster_size} continue
   set spare_sinks [lmap sink $sinks {
     if {![string match spare_* [[$sink getInst] getName]]} continue
     set sink
   }]
+  set driver [driver_of $net]
+  set far 0
+  if {$driver ne "" && [regexp {_1$} [[[$driver getInst] getMaster] getName]]} {
+    lassign [span_of [concat $spare_sinks [list $driver]]] width height
+    set far [expr {$width + $height > $spread_limit}]
+    # Only a free buffer near the driver helps; one far off adds a wire.
+    set here [[$driver getInst] getLocation]
+    set near [lmap inst $pool {
+      if {[distance $here [$inst getLocation]] > $near_limit} continue
+      set inst
+    }]
+    if {![llength $near]} {
+      set far 0
+    }
+  }
+  if {[llength $sinks] <= $cts_cluster_size && !$far} continue
   foreach sink $spare_sinks {
     $sink disconnect
   }
-  puts $tree_report "$name: [llength $sinks] loads"
-  branch $net $spare_sinks ${name}_spares pool 1
+  puts $tree_report "$name: [llength $sinks] loads[expr {$far ? ", spare loads far from the driver" : ""}]"
+  branch $net $spare_sinks ${name}_spares pool 1 [expr {$far ? [[$driver getInst] getLocation] : ""}]
   incr tree_count
 }
 close $tree_report

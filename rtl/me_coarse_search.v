@@ -157,14 +157,15 @@ module me_coarse_search (
   // so words 0 to 2 always hold the five columns of the current pair of
   // displacements. The row that the slot uses for the last time is replaced
   // word by word as it rotates, by the row four below it.
-  reg [191:0] line [0:3];
+  wire [4*192-1:0] line;
 
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_line
-      wire        fill  = fill_valid & (fill_buffer == k);
-      wire [15:0] entry = fill ? rd_data : line[k][15:0];
-      wire        line_clk;
+      wire         fill  = fill_valid & (fill_buffer == k);
+      reg  [191:0] buffer;
+      wire [15:0]  entry = fill ? rd_data : buffer[15:0];
+      wire         line_clk;
 
       clock_gate u_line_gate (
         .clk         (clk),
@@ -174,7 +175,9 @@ module me_coarse_search (
       );
 
       always @(posedge line_clk)
-        line[k] <= {entry, line[k][191:16]};
+        buffer <= {entry, buffer[191:16]};
+
+      assign line[192*k +: 192] = buffer;
     end
   endgenerate
 
@@ -220,11 +223,11 @@ module me_coarse_search (
       wire [7:0] q1 = current[32*k+8  +: 8];
       wire [7:0] q2 = current[32*k+16 +: 8];
       wire [7:0] q3 = current[32*k+24 +: 8];
-      wire [7:0] c0 = line[k][7:0];
-      wire [7:0] c1 = line[k][15:8];
-      wire [7:0] c2 = line[k][23:16];
-      wire [7:0] c3 = line[k][31:24];
-      wire [7:0] c4 = line[k][39:32];
+      wire [7:0] c0 = line[192*k    +: 8];
+      wire [7:0] c1 = line[192*k+8  +: 8];
+      wire [7:0] c2 = line[192*k+16 +: 8];
+      wire [7:0] c3 = line[192*k+24 +: 8];
+      wire [7:0] c4 = line[192*k+32 +: 8];
 
       always @(posedge clk) begin
         row_sums[20*k +: 10] <= {2'b00, abs_diff(q0, c0)} + {2'b00, abs_diff(q1, c1)}

@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--gate", required=True)
     parser.add_argument("--reset", default="rst_n")
     parser.add_argument("--when", action="append", default=[])
+    parser.add_argument("--held", action="append", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -48,7 +49,7 @@ def main():
         if gold[port]["direction"] != gate[port]["direction"] or \
            len(gold[port]["bits"]) != len(gate[port]["bits"]):
             sys.exit(f"miter.py: port {port} differs between the copies")
-    if gold.get(args.reset, {}).get("direction") != "input":
+    if args.reset != "none" and gold.get(args.reset, {}).get("direction") != "input":
         sys.exit(f"miter.py: no reset input {args.reset}")
 
     guards = {}
@@ -58,6 +59,17 @@ def main():
             if gold.get(needed, {}).get("direction") != "output":
                 sys.exit(f"miter.py: --when names {needed}, which is no compared port")
         guards[port] = guard
+
+    # A cut memory's read data, a shared input, holds unless its enable,
+    # a compared output, was high at the edge before.
+    holds = {}
+    for rule in args.held:
+        port, enable = rule.split("=")
+        if gold.get(port, {}).get("direction") != "input":
+            sys.exit(f"miter.py: --held names {port}, which is no shared input")
+        if gold.get(enable, {}).get("direction") != "output":
+            sys.exit(f"miter.py: --held names {enable}, which is no compared port")
+        holds[port] = enable
 
     inputs = [port for port in gold if gold[port]["direction"] == "input"]
     outputs = [port for port in gold if gold[port]["direction"] == "output"]
@@ -96,12 +108,34 @@ def main():
         f"  always @(posedge {name('clk')})",
         "    first_cycle <= 1'b0;",
         "",
-        "  always @* begin",
-        "    if (first_cycle)",
-        f"      assume (!{name(args.reset)});",
-        "  end",
-        "",
     ]
+    if args.reset != "none":
+        lines += [
+            "  always @* begin",
+            "    if (first_cycle)",
+            f"      assume (!{name(args.reset)});",
+            "  end",
+            "",
+        ]
+
+    # Held inputs, which start at zero, as the proof models' memories do
+    for port, enable in holds.items():
+        held = "held_" + port.replace(".", "_")
+        lines += [
+            f"  reg {width(port)}{held} = 0;",
+            f"  reg {held}_enable = 1'b0;",
+            "",
+            f"  always @(posedge {name('clk')}) begin",
+            f"    {held} <= {name(port)};",
+            f"    {held}_enable <= {name('gold.' + enable)};",
+            "  end",
+            "",
+            "  always @* begin",
+            f"    if (!{held}_enable)",
+            f"      assume ({name(port)} == {held});",
+            "  end",
+            "",
+        ]
 
     # Outputs equal in every cycle
     lines.append("  always @* begin")

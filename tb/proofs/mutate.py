@@ -88,6 +88,17 @@ MUTATIONS = {
         )],
     },
 
+    "27": {
+        "module": "sram_2p_256x32",
+        "line": 66,
+        "edits": [(
+            "  always @(posedge clk)\n"
+            "    read_done <= rd_en;\n",
+            "  always @(posedge clk)\n"
+            "    read_done <= 1'b1;\n",
+        )],
+    },
+
     # Faults that change an output, to see each flow fail
     "fault_subpel": {
         "module": "me_subpel_control",
@@ -95,6 +106,16 @@ MUTATIONS = {
         "edits": [(
             "      search_done <= reads_pending & sub_ready & ~sub_request;\n",
             "      search_done <= reads_pending & ~sub_ready & ~sub_request;\n",
+        )],
+    },
+    "fault_bank": {
+        "module": "sram_2p_256x32",
+        "line": 66,
+        "edits": [(
+            "  always @(posedge clk)\n"
+            "    read_done <= rd_en;\n",
+            "  always @(posedge clk)\n"
+            "    read_done <= 1'b0;\n",
         )],
     },
     "fault_decision": {

@@ -46,18 +46,29 @@ module[93]=me_subpel_control;  keep[93]=""
 module[94]=me_decision;        keep[94]="u_predictor"
 module[102]=me_decision;       keep[102]="u_format"
 module[106]=me_decision;       keep[106]="u_above_1 u_predictor"
+module[27]=sram_2p_256x32;     keep[27]=""
 
 # u_split reads above_blocks only through above_in ? above_blocks[...] : 0
 # (me_split_loop.v line 269), so the rows above are compared only when
 # above_in is high. Survivor 106 changes them in the top macroblock row.
 when[106]="--when u_split.above_blocks=u_split.above_in"
 
-survivors=(93 94 102 106)
+# Survivor 27 clocks a bank's capture register in every cycle. The macro is
+# cut out of both copies, and its read data, then a shared input, holds but
+# in the cycle after a read, as the kit's model and Liberty give it. The
+# wrapper has no reset.
+when[27]="--reset none --held u_macro.B_DOUT=u_macro.B_MEN"
+
+survivors=(27 93 94 102 106)
 [ ${#selected[@]} -gt 0 ] && survivors=("${selected[@]}")
 
 mutation_of() {
   if [ $fault = 1 ]; then
-    [ "${module[$1]}" = me_subpel_control ] && echo fault_subpel || echo fault_decision
+    case "${module[$1]}" in
+      me_subpel_control) echo fault_subpel ;;
+      sram_2p_256x32)    echo fault_bank ;;
+      *)                 echo fault_decision ;;
+    esac
   else
     echo "$1"
   fi
@@ -96,6 +107,9 @@ stage() {
     done
     design="$design $root/rtl/sram_1p_256x64.v $proofs/sram_macro_model.v"
   fi
+  if [ "$top" = sram_2p_256x32 ]; then
+    design="$root/rtl/clock_gate.v $proofs/cell_models.v"
+  fi
 
   {
     echo "read_verilog -sv $root/rtl/$top.v $folder/mutant.v $design"
@@ -114,6 +128,9 @@ stage() {
         done
         echo "expose -evert$selection"
       done
+    fi
+    if [ "$top" = sram_2p_256x32 ]; then
+      echo "expose -evert $top/u_macro ${top}_mutant/u_macro"
     fi
     echo "select -list $top/t:me_* $top/t:\$paramod* $top/t:sram_*"
     echo "write_json ports.json"

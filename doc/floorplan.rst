@@ -159,20 +159,22 @@ output in the next cycle.
 6. Spare cells
 ==============
 
-Base 1.4 carries spare cells placed by plan, so that a late change can be
-made in metal and vias alone. The edge clamp revision 1.4 is such a change
-(revisions and layout ECOs, section 9). The plan is ``flow/spares.txt``, which the base 1.4
-stage reads, and ``make spare-report`` checks each layout against it.
+Base 2.0 carries spare cells placed by plan, so that a late change can be
+made in metal and vias alone. The edge clamp revision 2.0 is such a change
+(revisions and layout ECOs, section 10). The plan is ``flow/spares.txt``,
+which the spare placement stage reads, and ``make spare-report`` checks each
+layout against it.
 
 6.1 Dry run
 -----------
 
 The mix is taken from the change that the spares must carry first: the edge
-clamp revision's release 1.3 netlist as a netlist update of the routed base
-1.3 layout, recorded and not kept (``make spare-dry-run``, run r20). The
-update adds 114 cells, removes 44 buffers and inverters of the row address
-trees and moves 43 memory address pins to new nets. The following table
-gives its registers by clock and reset.
+clamp revision's netlist as a netlist update of a first routed base 2.0
+layout without spares, recorded and not kept (``make spare-dry-run``, run
+r23). The update adds 110 cells, removes 38 buffers and inverters of the
+row address trees and moves 43 memory address pins to new nets, much as on
+base 1.3 in release 1.4. The following table gives its registers by clock and
+reset.
 
 ============================================= ====== =============== ==========
 Register                                      Clock  Reset           Part
@@ -186,28 +188,33 @@ Register                                      Clock  Reset           Part
 
 The held CONTROL bit and its clk copies have no load in the base, so
 synthesis removes them there, and the change needs flops of both clocks
-beside the APB register file. The 95 gates of the update, split by the
-places that it gives them and mapped by synthesis onto the spare types,
-make the following table.
+beside the APB register file. The gates of the update are split by the
+places that it gives them and mapped by synthesis onto the spare types.
+Since release 2.0 they are mapped for the fewest levels rather than the
+least area, because spares stand apart and every level costs a long wire:
+on the first revision built on base 2.0 the window part's 16 levels of an
+area mapping left its worst path 1.07 ns short, where a mapping for speed
+has 9. The following table gives both mappings of the window part and the
+APB side.
 
-============ ============ ==========
-Spare type   Window part  APB side
-============ ============ ==========
-AOI21        10
-AOI22        12
-INV          26           1
-NAND2        16
-NAND3        11
-NOR2         21
-OAI21        5            4
-XNOR2        3
-XOR2         1
-Total        105          5
-============ ============ ==========
+============ =================== ================== ==========
+Spare type   Window part, speed  Window part, area  APB side
+============ =================== ================== ==========
+AOI21        11                  8
+AOI22        17                  13
+INV          37                  23                 1
+NAND2        19                  12
+NAND3        16                  6
+NOR2         25                  26
+OAI21        7                   5                  4
+XNOR2        5                   6
+XOR2         2                   1
+Total        139                 100                5
+============ =================== ================== ==========
 
-The release 1.1 ECO of the revision also needed 34 buffers for slew and
-fanout and 40 for setup (revisions and layout ECOs, section 6), and the crossing changes of
-releases 1.2 and 1.3 took 21 and 6 cells.
+The APB side's cells lie up to 50 um further west and north than on base
+1.3, at x 1,298 to 1,327 um and y 324 to 699 um, so region b's box is moved
+and heightened to hold them.
 
 6.2 Regions and types
 ---------------------
@@ -217,46 +224,52 @@ and XNOR2 at the smallest drive, buffers at two drives, a delay cell, the
 design's scan flop and the antenna diode. Region a lies in the spine beside
 the window unit's bank address logic (80% of its cells) and beside the
 coarse search's row logic below the coarse memory (20%), outside the bank
-channels. It holds twice the window part by type and twice its nine flops,
-and 74 buffers and delay cells for repair. Region b lies beside the APB
-register file and the command receiver and holds the APB side's cells and
-flops with a reserve for a crossing change of release 1.2's size. Region c
-is a grid over the rest of the core, off the memories, with at least 1% of
-the base's 71,155 cells. The following table gives the planned count by
-type and region.
+channels. It holds twice the window part by type as mapped for speed, and
+no fewer than release 1.4's plan, with twice its nine flops and 74 buffers
+and delay cells for repair. Region b lies beside the APB register file and the command
+receiver and holds the APB side's cells and flops with a reserve for a
+crossing change of release 1.2's size. Region c is a grid over the rest of
+the core, off the memories and the keep-outs and only where placed logic
+lies near (a quarter of the mean logic density within 70 um), with at least
+1% of the base's cells. The following table gives the planned count by type
+and region.
 
 ===================== ====== ====== ======
 Type                  a      b      c
 ===================== ====== ====== ======
-sg13g2_nand2_1        32     6      120
-sg13g2_nand3_1        22     2      30
-sg13g2_nor2_1         42     6      120
-sg13g2_inv_1          52     6      120
-sg13g2_a21oi_1        20     4      60
-sg13g2_o21ai_1        10     8      60
-sg13g2_a22oi_1        24     2      30
+sg13g2_nand2_1        38     6      120
+sg13g2_nand3_1        32     2      30
+sg13g2_nor2_1         52     6      120
+sg13g2_inv_1          74     6      120
+sg13g2_a21oi_1        22     4      60
+sg13g2_o21ai_1        14     8      60
+sg13g2_a22oi_1        34     2      30
 sg13g2_mux2_1         4      2      30
 sg13g2_xor2_1         4      2      20
-sg13g2_xnor2_1        6      2      20
+sg13g2_xnor2_1        12     2      20
 sg13g2_buf_2          40     4      40
 sg13g2_buf_4          20     2      20
 sg13g2_dlygate4sd3_1  14     4      20
 sg13g2_sdfrbpq_1      18     8      30
 sg13g2_antennanp      8      4
-Total                 316    62     720
+Total                 386    62     720
 ===================== ====== ====== ======
 
-The 1,098 spares take 12,955 um2, their 865 tie cells 6,278 um2 and the five
-new leaf buffers 103 um2, 19,336 um2 in all. Utilization of the core,
-memories included, goes from 54.3% to 54.7% (run r20). Every release 1.3
-cell keeps its place, and fill gives way where a spare goes.
+The spares go in after global placement (``flow/spare_place.tcl``), on a
+grid over each region's boxes, types taken in turn so that every part of a
+box holds the whole mix, and are legalized with the rest of the cells. They
+are then held while the detailed placement is improved, since their tie
+nets would pull them together. Spare gates, diodes and tie cells are kept
+from every later repair (``dont_touch``), which the revision's stage lifts.
+The 1,168 spares take 13,532 um2 and their 622 tie cells 4,514 um2, and
+utilization of the core, memories included, is 52.5% after detailed
+placement against 52.1% on the first build without them (run r23).
 
-The following picture gives the spares of base 1.4 in run r20, drawn by
+The following picture gives the spares of base 2.0 in run r23, drawn by
 ``scripts/spare_picture.py`` (``make spare-pictures``): region a in red,
-region b in green and region c in blue, with the plan's boxes outlined,
-tie cells as smaller marks of their region's colour and the new clock leaf
-buffers as black squares, over the standard-cell density in grey and the
-memories in light blue.
+region b in green and region c in blue, with the plan's boxes outlined and
+tie cells as smaller marks of their region's colour, over the standard-cell
+density in grey and the memories in light blue.
 
 .. image:: spares_base.png
    :width: 600
@@ -264,31 +277,25 @@ memories in light blue.
 6.3 Spare flops, ties and antennas
 ----------------------------------
 
-A spare flop with a tied clock pin is an unclocked register to the timing
-checks, so every spare flop sits on an ungated leaf of its own clock within
-the fanout limit of 8. No clk leaf near region a has room, so its 18 flops
-are on three new leaf buffers on the nearest parent nets with room. Region
-b's four pclk flops are on a new leaf buffer beside the APB register file,
-and its four clk flops on another. Region c's 30 flops sit beside 30 clk
-leaves with room, chosen evenly over the core. Each new leaf buffer has the
-master of the leaves beside it.
+Spare flops are placed before the clock tree and stitching, with their
+clock pins on the clock port's net, so that the tree builder takes them onto
+leaves of their own clock like any register and the stitching threads them
+into the chains by place. Region a's 18 flops and region c's 30 are on
+``clk``, and region b holds four on ``pclk`` and four on ``clk``. The chains
+hold 1,808 or 1,809 flops on clk and 143 on pclk. Hold repair may put a
+buffer on a scan link into a spare flop; such buffers stay when the
+revision is laid out.
 
-Every spare flop is threaded into a scan chain in front of the nearest
-chained register of its clock, so that the revision rewires no chain. The
-chains grow from 1,798 or 1,799 flops to 1,798 to 1,817 on clk and from 139
-to 143 on pclk.
-
-A spare gate has its inputs tied low, a spare flop its D low and its reset
-high, and its other pins on the clock, scan enable and chain. Outputs are
-open. Tie cells take at most six pins each, within one row and 60 um, so
-that every tie can take two more pins of cells that a later change frees.
-Names say spare and region: ``spare_a_17``, ``spare_a_tie_3`` and
-``spare_a_leaf_0``.
+A spare gate has its inputs tied low, a diode its pin tied low, a spare flop
+its D low and its reset high, and its other pins on the clock, scan enable
+and chain. Outputs are open. The 622 tie cells take 2,360 pins, at most six each, within 60 um, so that every tie can take two more pins of cells that a later
+change frees. Names say spare and region: ``spare_a_17`` and
+``spare_a_tie_3_tielo``.
 
 A metal-only change can add no diode. The router's antenna repair inserts
 layer jumpers, which need no cell, and the revision's long new nets were
-repaired that way (revisions and layout ECOs, section 9). Regions a and b also hold 12
-antenna diodes for a net that jumpers cannot mend.
+repaired that way (revisions and layout ECOs, section 10). Regions a and b
+also hold 12 antenna diodes for a net that jumpers cannot mend.
 
 6.4 Least free spares
 ---------------------
@@ -303,7 +310,7 @@ for region c what the row address branches at the bank stacks take.
 ====== ======= ========
 Region Base    Revision
 ====== ======= ========
-a      316     160
+a      386     160
 b      62      45
 c      720     680
 ====== ======= ========

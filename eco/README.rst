@@ -384,3 +384,61 @@ spare-dry-run  The revision's netlist update on the base 1.3 layout, mapped by p
 spare-trial    One spare of each kind through the sign-off's logic checks
 spare-pictures Pictures of base 1.4's spares and of the revision's wiring
 ============== =====================================================================
+
+10. Release 2.0
+===============
+
+Release 2.0 recovers power with the enables and clock gates of the
+specification's section 8 and changes no function. Base 2.0 is built from
+``rtl/`` through the whole flow, with release 1.4's outline, pins and macro
+places and the spares of the plan placed after global placement
+(floorplan document, section 6). The edge clamp revision 2.0 is built from
+base 2.0 by changing metal and vias only, as in release 1.4, so that the
+two revisions share every base layer.
+
+The revision is made in the five steps of section 9, each a make rule under
+``build/clamp/layout``, with base 2.0 in ``build/final`` as the start:
+
+1. ``scripts/eco_netlist.py`` gives the revision's netlist the scan of base
+   2.0.
+2. ``flow/netlist_diff.tcl`` has base 2.0 take on that netlist and records
+   what the update adds, removes and reconnects.
+3. ``scripts/spare_patch.py logic`` writes the added gates as a module of
+   assignments, which synthesis maps onto the spare types alone.
+4. ``scripts/spare_patch.py edits`` writes the edit list. Since the spare
+   flops of base 2.0 were placed before the clock tree and stitching, hold
+   repair put buffers on some scan links into them. The revision's netlist
+   has no spares, so the update removes those buffers with the spares. Both
+   stay: spares by name, and every removed cell whose loads are all spares,
+   or other such cells.
+5. ``flow/spare_revision.tcl`` lifts the base's ``dont_touch`` from the
+   spares and ties, and carries out the list as in release 1.4. It then
+   moves each input that the update took from a leaf of a base buffer tree
+   more than 250 um from the spare to the point of that tree nearest the
+   spare, up towards the root, through a free spare inverter where the
+   parity differs. The update had taken the row address inverted at the
+   east bank stack for a gate in the spine, which left a smallest-size
+   inverter driving 620 um of wire and the revision 0.48 ns short of its
+   setup target. A far spare load of a smallest-size driver also goes
+   behind a free buffer within 60 um of that driver, where there is one.
+
+The patch is mapped for the fewest levels (floorplan document, section
+6.1): 125 gates in 8 levels where an area mapping gave 107 gates in 16.
+
+The following table gives both layouts in run r23 (the stage logs and reports).
+
+=================================== ======================= =======================
+Figure                              Base 2.0                Revision 2.0
+=================================== ======================= =======================
+Spare cells                         1,168 placed            226 used
+Tie cells                           622                     none added
+Cells moved, resized or removed                             0
+Gates on spares                                             125, plus 78 buffers
+                                                            and 12 inverters
+New registers on spare flops                                11
+Inputs moved up a buffer tree                               9
+Row address trees kept                                      17 (4 behind an
+                                                            inverter)
+Antenna jumpers of the router                               3
+Setup / hold slack after the stage  +0.471 / +0.100 ns      +0.466 / +0.100 ns
+=================================== ======================= =======================

@@ -32,7 +32,7 @@ MUTATIONS = {
     },
     "94": {
         "module": "me_decision",
-        "line": 213,
+        "line": 215,
         "edits": [(
             "    if (begin_mb) begin\n"
             "      above_left_vector <= above_blocks[79:60];\n"
@@ -44,7 +44,7 @@ MUTATIONS = {
     },
     "102": {
         "module": "me_decision",
-        "line": 568,
+        "line": 570,
         "edits": [(
             "    end else if (decide) begin\n"
             "      mode <= whole_mode_chosen ? 3'd0 : {1'b0, best_split} + 3'd1;\n"
@@ -65,7 +65,7 @@ MUTATIONS = {
     },
     "106": {
         "module": "me_decision",
-        "line": 201,
+        "line": 203,
         "edits": [(
             "      if (finish_step == 2'd1 || finish_step == 2'd2) begin\n"
             "        store_enable <= context_y[0] ? 2'b10 : 2'b01;\n"
@@ -120,7 +120,7 @@ MUTATIONS = {
     },
     "fault_decision": {
         "module": "me_decision",
-        "line": 270,
+        "line": 272,
         "edits": [(
             "    else if (predictor_done)\n"
             "      pred_valid <= 1'b1;\n",

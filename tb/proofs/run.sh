@@ -105,7 +105,8 @@ stage() {
         *)           library="$library $root/rtl/$file.v" ;;
       esac
     done
-    design="$design $root/rtl/sram_1p_256x64.v $proofs/sram_macro_model.v"
+    design="$design $root/rtl/sram_1p_256x64.v $root/rtl/clock_gate.v $proofs/sram_macro_model.v"
+    design="$design $proofs/cell_models.v"
   fi
   if [ "$top" = sram_2p_256x32 ]; then
     design="$root/rtl/clock_gate.v $proofs/cell_models.v"

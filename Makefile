@@ -64,10 +64,13 @@ $(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) $(SDC_FILES) $(FLOW_FILES) $(TOOL_FILES
 # The floorplan runs through the scan flop swap and the power grid.
 floorplan: $(BUILD)/grid/$(DESIGN).odb
 
-# Pins go where the pin table of the integration notes puts them.
+# Pins go where the pin table of the integration notes puts them. The list
+# is replaced only when its content changes, so that an edit elsewhere in
+# the notes does not lay the block out again.
 $(BUILD)/floorplan/pin_places.tcl: $(PIN_DOC) scripts/pin_table.py
 	mkdir -p $(dir $@)
-	python3 scripts/pin_table.py --places --doc $(PIN_DOC) --out $@
+	python3 scripts/pin_table.py --places --doc $(PIN_DOC) --out $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(BUILD)/floorplan/pin_places.tcl flow/floorplan.tcl \
                                   $(FLOW_FILES)

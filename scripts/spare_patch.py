@@ -272,8 +272,13 @@ def write_edits(args):
     for name, master in removed:
         if not SPARE.match(name) and plain(name) not in kept:
             lines.append(f'free {tcl_item(name)} {master}')
+    # A pin that the update takes off a spare's output, such as a hold
+    # buffer on the scan link out of a spare flop, stays: the spares stay.
+    spare_nets = spare_outputs(args.base)
     for inst, pin, old, new in pins:
         if SPARE.match(inst) or pin in KEPT_FLOP_PINS or (plain(inst), pin) in moved_pins:
+            continue
+        if plain(old) in spare_nets:
             continue
         lines.append(f'pin {tcl_item(inst)} {pin} {tcl_item(renamed.get(new, new))}')
     open(args.out, 'w').write('\n'.join(lines) + '\n')
@@ -336,6 +341,20 @@ def reused_trees(base_path, removed, pins):
         moved_pins |= {leaf for leaf, _ in leaves}
         reuses.append((nets.pop(), first, parities.pop()))
     return kept, moved_pins, reuses
+
+
+def spare_outputs(base_path):
+    """Nets that a spare cell of the base drives."""
+    if not base_path:
+        return set()
+    _, instances = read_netlist(base_path)
+    nets = set()
+    for _, name, conns in instances:
+        if SPARE.match(plain(name)):
+            for pin, net in conns.items():
+                if pin in ('X', 'Y', 'Q', 'Q_N'):
+                    nets.add(plain(net))
+    return nets
 
 
 def spare_feeders(base_path, removed):

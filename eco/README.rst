@@ -410,7 +410,11 @@ The revision is made in the five steps of section 9, each a make rule under
    repair put buffers on some scan links into them. The revision's netlist
    has no spares, so the update removes those buffers with the spares. Both
    stay: spares by name, and every removed cell whose loads are all spares,
-   or other such cells.
+   or other such cells. A pin that the update takes off a spare's output
+   also stays, such as the input of a hold buffer on the scan link out of a
+   spare flop, which the update moved onto the flop before it; the shift
+   test of release run r24 failed on ten such moves (commit 686fe72 keeps
+   them).
 5. ``flow/spare_revision.tcl`` lifts the base's ``dont_touch`` from the
    spares and ties, and carries out the list as in release 1.4. It then
    moves each input that the update took from a leaf of a base buffer tree

@@ -22,11 +22,11 @@ vp8_me_eco,die_area_um2,4.6511e+06
 vp8_me_eco,eco_cells_changed,0
 vp8_me_eco,excepted_endpoints,2294
 vp8_me_eco,exceptions,14
-vp8_me_eco,hold_slack_ns,0.042273
+vp8_me_eco,hold_slack_ns,0.042005
 vp8_me_eco,max_delays_ns,7.272
 vp8_me_eco,period_ns,7.272
-vp8_me_eco,power_mw,70.9925
-vp8_me_eco,setup_slack_ns,0.175346
+vp8_me_eco,power_mw,70.9885
+vp8_me_eco,setup_slack_ns,0.174595
 vp8_me_eco,synth_cells,53966
 vp8_me_eco,timed_endpoints,55208
-vp8_me_eco,wire_length_um,4.60511e+06
+vp8_me_eco,wire_length_um,4.60544e+06

@@ -104,8 +104,12 @@ The release bars leave the kit's extra DRC rules out on a block of over
 layouts, side by side on one core each, started at 13:09 as soon as both
 GDS existed, each in its own folder and within a limit of 4 hours.
 
-Neither run had ended when this record was written, after 2 h 50 min
-(161 minutes of CPU each), and their outcome is not recorded.
+The kit's extra-rule deck ended at 16:49 on both layouts, after 3 h 30
+min, with no marker in either report (``drc/extra.lyrdb``, 0 items). The
+drc check then ran the main rules in the same run, which had not ended when
+this record was written, so neither run has a verdict of the sign-off
+command; the main rules passed on the same base layout in the release run.
+The revision's result is for its layout before commit 686fe72.
 
 5. Shift test of the revision
 =============================
@@ -143,4 +147,5 @@ of that commit has not been made.
 
 No release run covers commit 686fe72. The extra DRC rules ran on the r23
 layouts only, so the revision's result stands for its earlier layout, which
-differs from the current one in ten reconnected scan link inputs.
+differs from the current one in ten reconnected scan link inputs, and the
+drc check that ran them had given no verdict yet.

@@ -696,8 +696,11 @@ signoff:
 # this size, run on one core for well over an hour a layout. Each layout's
 # drc check with them runs in the background as soon as its GDS exists, in
 # a folder of its own and within DRC_EXTRA_LIMIT, and a run cut off by the
-# limit fails.
-DRC_EXTRA_LIMIT := 4h
+# limit fails. In run r24 each check ended the extra-rule deck 3 h 40 min
+# after its start on one core, and the main rules, which the same check runs
+# after it, took 12 + 12 + 7 minutes on two threads each in the release run:
+# the limit leaves room for both.
+DRC_EXTRA_LIMIT := 5.5h
 
 drc-extra: $(SPARE_FINAL).gds $(CLAMP_SPARE_FINAL).gds
 	mkdir -p $(BUILD)/drc_extra

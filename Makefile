@@ -461,6 +461,29 @@ rdc-check-fault: $(BUILD)/v1.1/synth/$(DESIGN).v $(BUILD)/v1.1/clamp/synth/$(DES
 	done
 
 # ------------------------------------------------------------------------------
+# Paths into the power enables
+# ------------------------------------------------------------------------------
+
+.PHONY: enable-paths
+
+# Slack of every clock gate enable and memory enable of both final layouts,
+# setup at the slow corner and hold at the fast one, one session each, with
+# the worst path into each kind (specification, section 8). A report only:
+# the sign-off command judges the timing.
+enable_reports = $(foreach corner,slow fast,$(1)/enable_paths_$(corner).rpt)
+
+enable-paths: $(call enable_reports,$(SPARE_BUILD)/reports) $(call enable_reports,$(CLAMP_SPARE_BUILD)/reports)
+	for report in $^; do sed -n '1,9p' $$report; echo; done
+
+$(SPARE_BUILD)/reports/enable_paths_%.rpt: $(SPARE_FINAL).odb $(call corner_spefs,$(SPARE_BUILD)/final) \
+                                           flow/enable_paths.tcl $(FLOW_FILES) $(SDC_FILES)
+	$(call layout_script,enable_paths,$(SPARE_BUILD)/reports/enable_paths_$*.log,CORNER=$* LAYOUT_DIR=$(SPARE_BUILD)/final OUT=$@)
+
+$(CLAMP_SPARE_BUILD)/reports/enable_paths_%.rpt: $(CLAMP_SPARE_FINAL).odb $(call corner_spefs,$(CLAMP_SPARE_BUILD)/final) \
+                                                 flow/enable_paths.tcl $(FLOW_FILES) $(SDC_FILES)
+	$(call layout_script,enable_paths,$(CLAMP_SPARE_BUILD)/reports/enable_paths_$*.log,CORNER=$* LAYOUT_DIR=$(CLAMP_SPARE_BUILD)/final OUT=$@)
+
+# ------------------------------------------------------------------------------
 # Clock report
 # ------------------------------------------------------------------------------
 

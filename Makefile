@@ -762,6 +762,19 @@ power-check:
 	done; \
 	exit $$status
 
+# Each revision's breakdown against release 1.4's: parts, kinds, units and
+# memories by both figures. POWER_BEFORE names a folder that holds release
+# 1.4's sign-off output of both revisions (build/signoff of its commit 81737dc
+# after make signoff); a report only, not part of make signoff.
+.PHONY: power-compare
+power-compare:
+	test -n "$(POWER_BEFORE)" || { echo "power-compare: set POWER_BEFORE to release 1.4's sign-off output"; exit 1; }
+	mkdir -p $(BUILD)/power
+	for name in $(DESIGN) $(DESIGN)_eco; do \
+	  python3 scripts/power_breakdown.py $(BUILD)/signoff/$$name --before $(POWER_BEFORE)/$$name \
+	    --out $(BUILD)/power/$${name}_against_1.4.txt || exit 1; \
+	done
+
 # Against a copy of the reference whose base estimate is 80 mW, which
 # release 2.0 cannot be 10% below, the base must fail on the limit.
 power-check-fault:

@@ -626,6 +626,75 @@ def report(analysis, folder):
 
 
 # ==============================================================================
+# Comparison of two sign-off outputs
+# ==============================================================================
+
+def sums_by(labels, analysis):
+    sums = defaultdict(float)
+    for label, row in zip(labels, analysis['instances']):
+        if label is not None:
+            sums[label] += 1e3 * row[5]
+    return sums
+
+
+def change_rows(before, after, order=None):
+    keys = order or sorted(set(before) | set(after), key=lambda key: after.get(key, 0.0) - before.get(key, 0.0))
+    rows = []
+    for key in keys:
+        old, new = before.get(key, 0.0), after.get(key, 0.0)
+        rows.append([key, f'{old:.3f}', f'{new:.3f}', f'{new - old:+.3f}',
+                     f'{100 * (new - old) / old:+.1f}' if old > 0 else '-'])
+    return rows
+
+
+def memory_sums(analysis, field):
+    sums = defaultdict(float)
+    for port in analysis['ports']:
+        sums[port['instance']] += 1e3 * port[field]
+    return sums
+
+
+def compare(before, after, before_folder, after_folder):
+    headers = ['item', 'before mW', 'after mW', 'change mW', 'change %']
+    out = [title(f'Power of {after["name"]} against an earlier sign-off output'),
+           f'Before: {os.path.abspath(before_folder)}: {before["total_text"]}.\n',
+           f'After: {os.path.abspath(after_folder)}: {after["total_text"]}.\n']
+    out.append(title('Sign-off figure and counted estimate', '-'))
+    rows = change_rows({name[:-3].replace('_', ' '): before['figures'][name] for name in FIGURES},
+                       {name[:-3].replace('_', ' '): after['figures'][name] for name in FIGURES},
+                       [name[:-3].replace('_', ' ') for name in FIGURES])
+    rows += change_rows({'counted estimate': before['estimate']}, {'counted estimate': after['estimate']})
+    out.append(rst_table(headers, rows))
+
+    kinds_before, kinds_after = classify(before), classify(after)
+    kind_order = ['clock tree', 'clock gate', 'gated flop', 'ungated flop', 'logic', 'memory', 'fill']
+    out.append('\n' + title('By kind', '-'))
+    out.append('Flops whose clock pin toggles slower than their clock port are counted as gated.\n')
+    out.append(rst_table(headers, change_rows(sums_by(kinds_before, before), sums_by(kinds_after, after),
+                                              kind_order)))
+
+    out.append('\n' + title('By unit', '-'))
+    out.append('Instances are summed by the first two levels of their path, generate arrays over their '
+               'index; largest saving first.\n')
+    out.append(rst_table(headers, change_rows(sums_by(units(before, kinds_before), before),
+                                              sums_by(units(after, kinds_after), after))))
+
+    out.append('\n' + title('By memory', '-'))
+    out.append('Each memory\'s access lines, as the sign-off figure weights them (reported) and as the '
+               'counted estimate counts them.\n')
+    names = sorted(set(memory_sums(before, 'reported')) | set(memory_sums(after, 'reported')))
+    rows = []
+    for field in ('reported', 'counted'):
+        old, new = memory_sums(before, field), memory_sums(after, field)
+        for row in change_rows(old, new, names):
+            rows.append([f'{row[0]} ({field})'] + row[1:])
+        rows += change_rows({f'all memories ({field})': sum(old.values())},
+                            {f'all memories ({field})': sum(new.values())})
+    out.append(rst_table(headers, rows))
+    return '\n'.join(out) + '\n'
+
+
+# ==============================================================================
 # Reference file
 # ==============================================================================
 
@@ -673,6 +742,7 @@ def main():
     parser.add_argument('--reference-out')
     parser.add_argument('--revision')
     parser.add_argument('--run')
+    parser.add_argument('--before', help='an earlier sign-off output: report the change from it')
     args = parser.parse_args()
     if args.reference_out and not (args.revision and args.run and re.fullmatch(r'r\d+', args.run)):
         fail('--reference-out needs --revision and --run (such as r21)')
@@ -691,7 +761,15 @@ def main():
               f'written to {args.reference_out}')
         return
 
-    text = report(analysis, args.folder)
+    if args.before:
+        earlier = analyse(args.before, args.liberty)
+        faults = cross_check_faults(earlier['checks'])
+        if faults:
+            fail('memory power of the earlier output off the modelled terms by more than '
+                 f'{100 * CROSS_CHECK_LIMIT:.0f} %:\n  ' + '\n  '.join(faults))
+        text = compare(earlier, analysis, args.before, args.folder)
+    else:
+        text = report(analysis, args.folder)
     if args.out:
         with open(args.out, 'w') as out:
             out.write(text)

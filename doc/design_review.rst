@@ -127,13 +127,13 @@ R13  A spare count checked against the base's         medium   A least free coun
 R14  The power figure shows a memory port's access    high     The recovery is judged on the command's figure (at    run r22 (accesses of every port and
      power at the square of its duty, since MEN and            most 94.0 mW) and on an estimate that counts each     both figures of release 1.4); make
      REN share a net: the bank reads show 17.1 mW              memory port's accesses (at least 10% below release    power-check and its fault in release
-     where counting gives 22.1 mW, so per-bank read            1.4's); REN and WEN stay on MEN's net                 run r24
+     where counting gives 22.1 mW, so per-bank read            1.4's); REN and WEN stay on MEN's net                 run r25
      enables would overstate the saving
-R15  Editing the window RTL breaks the edge clamp     medium   The patch is rebased onto the 2.0 RTL and applies     release run r24 from a clean clone
+R15  Editing the window RTL breaks the edge clamp     medium   The patch is rebased onto the 2.0 RTL and applies     release run r25 from a clean clone
      patch, and the older releases' sources, taken by          without fuzz; the sources of releases 1.1 and 1.2 are (revision RTL built with patch -F0,
      reversing patches on rtl/, fail their checksums           taken from release 1.4's commit and checked against   crossing and reset crossing fault
                                                                their checksums                                       runs)
-R16  The extra DRC rules on four layouts do not fit a medium   They run on both 2.0 layouts only, each started in    run r24 (start, end or limit and
+R16  The extra DRC rules on four layouts do not fit a medium   They run on both 2.0 layouts only, each started in    run r25 (start, end or limit and
      session                                                   the background as soon as its GDS exists, with a      markers of each run)
                                                                stated time limit
 ==== ================================================ ======== ===================================================== ====================================

@@ -358,15 +358,8 @@ Antenna jumpers of the router       1                       6
 Setup / hold slack after the stage  +1.201 / +0.068 ns      +1.121 / +0.068 ns
 =================================== ======================= =======================
 
-The following picture gives the revision on base 1.4 in run r20, drawn by
-``scripts/spare_picture.py`` (``make spare-pictures``): used spare gates in
-red and used spare flops in magenta, free spares in grey, and the routed
-wires of the nets that the revision adds or changes in orange, those of
-tie nets thinner and paler. The long wires are the row address trees'
-roots to both bank stacks and the coarse search's row logic.
-
-.. image:: ../doc/spares_revision.png
-   :width: 600
+Release 1.4's commit holds the picture of this revision on base 1.4 (run
+r20); section 10 gives release 2.0's.
 
 The following table lists the targets.
 
@@ -446,3 +439,17 @@ Row address trees kept                                      17 (4 behind an
 Antenna jumpers of the router                               3
 Setup / hold slack after the stage  +0.471 / +0.100 ns      +0.466 / +0.100 ns
 =================================== ======================= =======================
+
+In the release run r25 (commit f20b683, after commit 686fe72) the revision
+uses 228 spares, 161 in region a, 13 in b and 54 in c (run r25, section 5),
+with the same setup slack after the stage.
+
+The following picture gives the revision on base 2.0 in run r25, drawn by
+``scripts/spare_picture.py`` (``make spare-pictures``): used spare gates in
+red and used spare flops in magenta, free spares in grey, and the routed
+wires of the nets that the revision adds or changes in orange, those of
+tie nets thinner and paler. The long wires are the row address trees'
+roots to both bank stacks and the coarse search's row logic.
+
+.. image:: ../doc/spares_revision.png
+   :width: 600

@@ -1,6 +1,6 @@
-==============================================================
+==================================================================
 r25: release run of 2.0, both SIGNOFF PASS, every own check passes
-==============================================================
+==================================================================
 
 1. Run
 ======

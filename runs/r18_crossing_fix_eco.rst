@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 r18: release 1.3 layout ECO on both revisions, checks on the dev build
-=====================================================================
+======================================================================
 
 1. Run
 ======

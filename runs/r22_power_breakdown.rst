@@ -113,7 +113,7 @@ Candidate                             Reported mW Counted mW  Cost
 (a) Per-bank read enables: full-      11.4        9.3         about 30 gates and 8 flops in the
 sample reads take 5 or 6 of 8 banks,                          read sequencer, none on the macro
 sub-sample half rows 4                                        pin paths
-(a) Memory capture registers         1.5         1.5         13 clock gates and 13 flops
+(a) Memory capture registers          1.5         1.5         13 clock gates and 13 flops
 clocked only after a read
 (b) Coarse search line and current    3.8         3.8         5 clock gates; 896 hold muxes go
 block clocked by their enables

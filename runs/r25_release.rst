@@ -233,7 +233,19 @@ outcome is added below when they end.
 failed as it should (2 ``Ant.b_Metal1`` markers on one inverter with a long
 Metal1 input).
 
-8. Not checked
+8. Survivor 106 with a longer time-out
+======================================
+
+Beside the release run, the proof of mutant survivor 106 that ``make
+mutant-proofs`` stages (``tb/proofs/run.sh``) ran once by hand with a
+time-out of 3 hours in place of 600 s, in a scratch folder, from 17:30 to
+20:30. It ended undecided (TIMEOUT): the PDR engine returned no status,
+the bounded check found no difference up to step 11 (it was checking step
+11 for over an hour at the end), and the induction step failed, which
+decides nothing. The committed proof keeps its 600 s; survivor 106 stays
+argued (testbench notes, section 7).
+
+9. Not checked
 ==============
 
 The enable path report times the layout with its own extraction, not the

@@ -719,11 +719,10 @@ signoff:
 # this size, run on one core for well over an hour a layout. Each layout's
 # drc check with them runs in the background as soon as its GDS exists, in
 # a folder of its own and within DRC_EXTRA_LIMIT, and a run cut off by the
-# limit fails. In run r24 each check ended the extra-rule deck 3 h 40 min
-# after its start on one core, and the main rules, which the same check runs
-# after it, took 12 + 12 + 7 minutes on two threads each in the release run:
-# the limit leaves room for both.
-DRC_EXTRA_LIMIT := 5.5h
+# limit fails. In run r25 the extra rules alone took 4 h 31 and 4 h 37 min
+# on one core, and the whole check 5 h 29 min on base 2.0; the revision's
+# was cut off at 5.5 hours in its main rules. The limit leaves room for both.
+DRC_EXTRA_LIMIT := 7h
 
 drc-extra: $(SPARE_FINAL).gds $(CLAMP_SPARE_FINAL).gds
 	mkdir -p $(BUILD)/drc_extra

@@ -224,8 +224,17 @@ build's GDS of both layouts (DEFs equal to this run's), side by side on
 one core each, from 17:25, each in its own folder, within a limit of 5.5
 hours.
 
-Both checks were still running when this record was first written; their
-outcome is added below when they end.
+Each check ran the kit's extra rules (its maximal rule set) and then the
+main rules, one core each. The extra rules ended with 0 errors in 272 rules
+on both layouts: after 16,277 s (4 h 31 min) on base 2.0, at 22:16, and
+16,635 s (4 h 37 min) on the revision, at 22:13, about an hour longer than
+in r24. Base 2.0's check then ran all its main rules and ended PASS (drc,
+3 of 3 items, 19,767 s) just inside the limit, with 0 markers in every
+report. The revision's check had run its wells and back-end main rules
+(0 markers in 9 and 540 rules) when the limit cut it off at 22:55 during
+its front-end rules (exit 124), so it has no verdict: ``make drc-extra``
+failed. The main rules passed on the revision's layout in this release
+run's own drc check. The limit is now 7 hours (commit after this run).
 
 ``make antenna-strict`` ran the stricter copy of the kit's antenna deck
 (a driver counted only where Metal1 reaches it) on the same two GDS from
@@ -248,5 +257,8 @@ argued (testbench notes, section 7).
 9. Not checked
 ==============
 
-The enable path report times the layout with its own extraction, not the
-sign-off command's. The power comparison covers the workload run only.
+The revision's drc check with the extra rules has no verdict: the limit
+cut it off in its front-end main rules, after its extra rules had ended
+with no error. The enable path report times the layout with its own
+extraction, not the sign-off command's. The power comparison covers the
+workload run only.

@@ -26,4 +26,4 @@ r21_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkou
 r22_power_breakdown,"scripts/power_breakdown.py on the sign-off output of both revisions in r21 (81737dc), before any RTL change",power breakdown of release 1.4: 104.4 / 104.4 mW by the command; 111.0 / 111.1 mW counted estimate,,,,,,
 r23_power_layouts,"dev build of 68814fb to 115c80e, THREADS=8: first base without spares, base 2.0 and eight attempts of the metal-only revision; sign-off runs with every check but drc, with --record",release 2.0 layouts of both revisions (29 checks passed on each; extra DRC rules in r24),0.239 / 0.175,0.0,0.041 / 0.042,0 (after the stages),,"1,343,100 um2 cells; 1,168 spares and 622 tie cells; revision 0 cells changed; 70.9 / 71.0 mW (counted 79.6 / 79.7)"
 r24_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkout of af66d02 beside the locked limits, base and revision in one run, 89 min",release 2.0: SIGNOFF PASS for vp8_me and vp8_me_eco (31 each); make signoff failed on the revision's shift test (chains 2 to 5; fixed in 686fe72),0.239 / 0.175,0.0,0.041 / 0.042,0,0 (main rules; extra rules by make drc-extra),"1,343,100 um2 cells; 70.9 / 71.0 mW; counted 79.6 / 79.7 mW"
-r25_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkout of f20b683 beside the locked limits, base and revision in one run, 2 h 00 min",release 2.0: SIGNOFF PASS for vp8_me and vp8_me_eco (31 each); every own check of make signoff passed,0.239 / 0.175,0.0,0.041 / 0.042,0,0 (main rules; extra rules by make drc-extra),"1,343,100 um2 cells; 70.9 / 71.0 mW; counted 79.6 / 79.7 mW; revision 0 cells changed"
+r25_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkout of f20b683 beside the locked limits, base and revision in one run, 2 h 00 min",release 2.0: SIGNOFF PASS for vp8_me and vp8_me_eco (31 each); every own check of make signoff passed,0.239 / 0.175,0.0,0.041 / 0.042,0,"0 (main rules; extra rules 0 errors on both by make drc-extra, revision's check cut off by its limit)","1,343,100 um2 cells; 70.9 / 71.0 mW; counted 79.6 / 79.7 mW; revision 0 cells changed"

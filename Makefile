@@ -710,6 +710,32 @@ signoff:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Timing breakdown at a grade
+# ------------------------------------------------------------------------------
+
+.PHONY: timing-breakdown
+
+# Both final layouts in the functional mode at grade GRADE (settings.tcl:
+# fast or standard), each corner in a session of its own on its extracted
+# parasitics: failing endpoints by unit and start group, the worst 20 setup
+# paths stage by stage, and the worst path out of and into each memory. A
+# report for the run records, not part of make signoff; the sign-off
+# command's own extraction reads the worst slack up to 0.05 ns apart.
+GRADE ?= fast
+
+timing-breakdown: $(SPARE_FINAL).odb $(CLAMP_SPARE_FINAL).odb $(call corner_spefs,$(SPARE_BUILD)/final) \
+                  $(call corner_spefs,$(CLAMP_SPARE_BUILD)/final)
+	for layout in base revision; do \
+	  folder=$(SPARE_BUILD)/final; [ $$layout = base ] || folder=$(CLAMP_SPARE_BUILD)/final; \
+	  out=$(BUILD)/breakdown/$(GRADE)/$$layout; \
+	  for corner in slow fast; do \
+	    $(call layout_script,timing_breakdown,$$out/$$corner.log,LAYOUT_DIR=$$folder CORNER=$$corner GRADE=$(GRADE) OUT=$$out); \
+	  done; \
+	  python3 scripts/timing_breakdown.py $$out --title "$$layout at the $(GRADE) grade" \
+	    --out $(BUILD)/breakdown/$(GRADE)/$$layout.txt || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
 # Extra DRC rules
 # ------------------------------------------------------------------------------
 

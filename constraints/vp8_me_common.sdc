@@ -59,8 +59,9 @@ set_output_delay {*}$apb_clock -min 0.0        $apb_outputs
 # Crossings between clk and pclk
 # ------------------------------------------------------------------------------
 
-# One functional core period bounds every crossing, in both modes.
-set crossing_limit 7.272
+# One functional core period of the grade bounds every crossing, in both
+# modes.
+set crossing_limit $functional_period
 
 # Configuration is held in pclk registers and taken by clk registers only
 # after a toggle has passed a two-flop synchronizer; commands are toggles into

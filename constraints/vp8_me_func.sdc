@@ -6,7 +6,15 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-set core_period 7.272
+# The grade's core period, ns, is the one variable CORE_PERIOD: 7.272 for
+# the standard grade (137.5 MHz) and 6.666 for the fast grade (150 MHz).
+# Each grade's sign-off modes and the layout flow set it; every bound that
+# follows the period is derived from it here and in vp8_me_common.sdc.
+if {![info exists ::CORE_PERIOD]} {
+  error "vp8_me_func.sdc: CORE_PERIOD gives no grade period"
+}
+set functional_period $::CORE_PERIOD
+set core_period $functional_period
 set apb_period  20.0
 
 create_clock -name clk  -period $core_period [get_ports clk]

@@ -6,6 +6,12 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
+# Both clocks shift at 25 MHz. The grade's functional core period
+# (CORE_PERIOD, as in vp8_me_func.sdc) still bounds the crossings.
+if {![info exists ::CORE_PERIOD]} {
+  error "vp8_me_shift.sdc: CORE_PERIOD gives no grade period"
+}
+set functional_period $::CORE_PERIOD
 set core_period 40.0
 set apb_period  40.0
 

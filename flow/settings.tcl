@@ -9,6 +9,18 @@
 set design          vp8_me
 set func_sdc        constraints/vp8_me_func.sdc
 
+# The core period of each grade, ns, which the constraints read as
+# CORE_PERIOD. The layout is built and repaired at the layout grade, and
+# the same layout is signed off at both. A script that times the layout at
+# another grade names it in the environment variable GRADE.
+set grade_periods   {standard 7.272 fast 6.666}
+set layout_grade    standard
+set timing_grade    [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : $layout_grade}]
+if {![dict exists $grade_periods $timing_grade]} {
+  error "settings.tcl: no grade $timing_grade"
+}
+set CORE_PERIOD     [dict get $grade_periods $timing_grade]
+
 set platform_dir    $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir        $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef        $platform_dir/lef/sg13g2_tech.lef

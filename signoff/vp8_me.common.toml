@@ -1,18 +1,7 @@
 # ==============================================================================
 # vp8_me.common.toml  Sign-off entries that the engine and its revisions share
+#                     at both grades
 # ==============================================================================
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/vp8_me_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/vp8_me_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros

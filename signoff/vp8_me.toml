@@ -1,42 +1,15 @@
 # ==============================================================================
-# vp8_me.toml  Sign-off configuration of the engine
+# vp8_me.toml  Sign-off of the engine at the standard grade, 137.5 MHz
 # ==============================================================================
 
-include = ["signoff/vp8_me.limits.toml", "signoff/vp8_me.common.toml"]
+include = ["signoff/vp8_me.limits.toml", "signoff/vp8_me.modes.toml", "signoff/vp8_me.common.toml",
+           "signoff/vp8_me.base.toml"]
 design  = "design.json"
 
-[vars]
-build = "build"                    # another build folder: -D build=FOLDER
+# Files and frozen layers: vp8_me.base.toml. Modes: vp8_me.modes.toml.
+# Macros, scan, power, crossings and allowed structure: vp8_me.common.toml.
 
-# Base 2.0: rtl/ through the whole flow, with the planned spare cells
-[files]
-synth = "$build/synth/vp8_me.v"
-def   = "$build/final/vp8_me.def"
-gds   = "$build/final/vp8_me.gds"
-
-# ------------------------------------------------------------------------------
-# Release 1.4 outline and pins held
-# ------------------------------------------------------------------------------
-
-# Base 2.0 is placed and routed anew from its own netlist, so cells, nets
-# and the clock tree are new. The outline, ports, pins and pin order that
-# the neighbours and the chip build against stay release 1.4's, and so do
-# the grid's top straps, which the chip's grid lands on. The memories are
-# placed by the same floorplan script on the same outline, which
-# make check-floorplan compares with the memory table of the floorplan
-# document.
-[frozen]
-start  = "$build/release_1.4/source/build/v1.4/final/vp8_me.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1"]
-
-# ------------------------------------------------------------------------------
-# Targets of base 2.0
-# ------------------------------------------------------------------------------
-
-# At least 10% below release 1.4's 104.4 mW on the workload (run r21)
+# Power on the workload at the standard grade
 [[goal]]
 figure = "power_mw"
-max    = 94.0
-
-# Modes, macros, scan, power, crossings and allowed structure: vp8_me.common.toml
+max    = 73.0

@@ -1,0 +1,17 @@
+# ==============================================================================
+# vp8_me.modes.toml  Modes of the standard grade, 137.5 MHz
+# ==============================================================================
+
+# Both modes read the same constraints at every grade; CORE_PERIOD gives the
+# grade's core period, from which the constraints derive every bound that
+# follows the period.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vp8_me_func.sdc"]
+vars = { CORE_PERIOD = "7.272" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vp8_me_shift.sdc"]
+vars = { CORE_PERIOD = "7.272" }

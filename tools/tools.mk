@@ -52,12 +52,12 @@ define layout_view
 	  -log $(3)/views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(3)/views_$(1).log; exit 1; }
 endef
 
-# Clock insertion delay of one mode at one corner in a session of its own,
-# and with the slow corner the mode's resolved constraints. $(1): corner,
-# $(2): mode, $(3): layout folder, $(4): report folder
+# Clock insertion delay of one mode at one corner and grade in a session of
+# its own, and with the slow corner the mode's resolved constraints. $(1):
+# corner, $(2): mode, $(3): layout folder, $(4): report folder, $(5): grade
 define clock_report
 	mkdir -p $(4)
-	BUILD_DIR=$(BUILD) CORNER=$(1) MODE=$(2) LAYOUT_DIR=$(3) OUT=$(4) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+	BUILD_DIR=$(BUILD) CORNER=$(1) MODE=$(2) GRADE=$(5) LAYOUT_DIR=$(3) OUT=$(4) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
 	  -log $(4)/clocks_$(2)_$(1).log flow/clock_report.tcl > /dev/null 2>&1 || { tail -20 $(4)/clocks_$(2)_$(1).log; exit 1; }
 endef
 

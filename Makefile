@@ -219,7 +219,15 @@ $(1)/views/$(DESIGN).lef: $(1)/views/$(DESIGN)_slow.lib
 
 $(1)/clocks/clocks_%.rpt: $(1)/final/$(DESIGN).odb $$(call corner_spefs,$(1)/final) flow/clock_report.tcl \
                           $$(FLOW_FILES) $$(SDC_FILES)
-	$$(call clock_report,$$(word 2,$$(subst _, ,$$*)),$$(word 1,$$(subst _, ,$$*)),$(1)/final,$(1)/clocks)
+	$$(call clock_report,$$(word 2,$$(subst _, ,$$*)),$$(word 1,$$(subst _, ,$$*)),$(1)/final,$(1)/clocks,standard)
+
+$(1)/clocks_150/clocks_%.rpt: $(1)/final/$(DESIGN).odb $$(call corner_spefs,$(1)/final) flow/clock_report.tcl \
+                              $$(FLOW_FILES) $$(SDC_FILES)
+	$$(call clock_report,$$(word 2,$$(subst _, ,$$*)),$$(word 1,$$(subst _, ,$$*)),$(1)/final,$(1)/clocks_150,fast)
+
+$(1)/views/$(DESIGN)_150_%.sdc: $(1)/clocks_150/clocks_%_slow.rpt
+	mkdir -p $$(dir $$@)
+	cp $(1)/clocks_150/$(DESIGN)_$$*.sdc $$@
 
 $(1)/views/$(DESIGN)_%.sdc: $(1)/clocks/clocks_%_slow.rpt
 	mkdir -p $$(dir $$@)
@@ -234,10 +242,13 @@ ECO_RUNS   := test=edges,case=eco_edges,seed=2 test=edges,case=eco_off,seed=3 \
               test=config_late,seed=7,case=splits test=resets,seed=8 test=resets,seed=9 \
               test=interface_rules,seed=12
 
-# Hand-off items of a layout in folder $(1)
+# Hand-off items of a layout in folder $(1): each mode's constraints and the
+# clock report at both grades, the standard grade's under clocks/ and
+# vp8_me_MODE.sdc, the fast grade's under clocks_150/ and vp8_me_150_MODE.sdc
 eco_handoff = $(1)/final/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).lib) \
               $(1)/views/$(DESIGN).lef $(foreach mode,$(CLOCK_MODES),$(1)/views/$(DESIGN)_$(mode).sdc) \
-              $(call clock_reports,$(1)/clocks)
+              $(foreach mode,$(CLOCK_MODES),$(1)/views/$(DESIGN)_150_$(mode).sdc) \
+              $(call clock_reports,$(1)/clocks) $(call clock_reports,$(1)/clocks_150)
 
 # ------------------------------------------------------------------------------
 # Base 2.0 and the edge clamp revision
@@ -320,9 +331,11 @@ spare-revision: $(call eco_handoff,$(CLAMP_SPARE_BUILD))
 
 eco-layout: $(call eco_handoff,$(CLAMP_SPARE_BUILD))
 	python3 scripts/clock_table.py $(CLAMP_SPARE_BUILD)/clocks --out $(CLAMP_SPARE_BUILD)/clocks/clock_table.txt
+	python3 scripts/clock_table.py $(CLAMP_SPARE_BUILD)/clocks_150 --out $(CLAMP_SPARE_BUILD)/clocks_150/clock_table.txt
 
 fix-layout: $(call eco_handoff,$(SPARE_BUILD)) $(SPARE_FINAL).png
 	python3 scripts/clock_table.py $(SPARE_BUILD)/clocks --out $(SPARE_BUILD)/clocks/clock_table.txt
+	python3 scripts/clock_table.py $(SPARE_BUILD)/clocks_150 --out $(SPARE_BUILD)/clocks_150/clock_table.txt
 
 # Equivalence of each routed netlist with its RTL
 fix-equiv: $(SPARE_FINAL).odb
@@ -492,8 +505,9 @@ $(CLAMP_SPARE_BUILD)/reports/enable_paths_%.rpt: $(CLAMP_SPARE_FINAL).odb $(call
 # Insertion delay and skew of each mode and corner are reported on each final
 # layout, one session each (rules of eco_layout). The slow sessions also
 # write each mode's resolved constraints, which the views take.
-clock-report: $(call clock_reports,$(SPARE_BUILD)/clocks)
+clock-report: $(call clock_reports,$(SPARE_BUILD)/clocks) $(call clock_reports,$(SPARE_BUILD)/clocks_150)
 	python3 scripts/clock_table.py $(SPARE_BUILD)/clocks --out $(SPARE_BUILD)/clocks/clock_table.txt
+	python3 scripts/clock_table.py $(SPARE_BUILD)/clocks_150 --out $(SPARE_BUILD)/clocks_150/clock_table.txt
 
 # A copy of the base reports whose shift mode at the fast corner has lost
 # its pclk section must stop the table, and so must a copy whose fast
@@ -649,7 +663,7 @@ $(BUILD)/global_route/usage.txt: $(BUILD)/global_route/$(DESIGN).odb $(BUILD)/pl
 # Flow: clock tree to GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route gds views final signoff base-signoff signoff-timing
+.PHONY: cts route gds views final signoff base-signoff fast-signoff signoff-timing
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 
@@ -695,18 +709,31 @@ views: $(call eco_handoff,$(SPARE_BUILD))
 
 final: fix-layout
 
-# Sign-off reads the final DEF and GDS of each release 2.0 layout with its
-# revision's netlist, and compares the layout with its start: base 2.0 with
-# base 1.4 (outline, pins and top metal), revision 2.0 with base 2.0.
+# Sign-off reads the final DEF and GDS of each release 3.0 layout with its
+# revision's netlist, and compares the layout with its start: base 3.0 with
+# base 1.4 (outline, pins and top metal), revision 3.0 with base 3.0.
 # SIGNOFF_FLAGS adds options to the whole run, such as --release. The
 # project's own checks run even when the sign-off command fails, so that
 # every miss is seen in one run. make signoff signs off the base and then
-# the edge clamp revision, one whole run after the other.
+# the edge clamp revision at the standard grade, 137.5 MHz, then both at
+# the fast grade, 150 MHz, one whole run after the other.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory base-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory power-check power-check-fault || status=1; \
+	exit $$status
+
+# The same layouts of both revisions at the fast grade, 150 MHz: the
+# sign-off command's whole run of each, one after the other. The project's
+# own checks do not depend on the grade, and the clock report of both grades
+# is part of the hand-off that fix-layout and eco-layout build.
+fast-signoff: fix-layout eco-layout
+	status=0; \
+	for name in $(DESIGN)_150 $(DESIGN)_150_eco; do \
+	  signoff run signoff/$$name.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -896,29 +923,40 @@ xcheck-fault:
 	grep -m 1 'XCHECK unknown res_valid' $(BUILD)/xcheck_fault/xcheck/rtl_smoke.log
 
 # ------------------------------------------------------------------------------
-# Output trace against release 1.4
+# Output trace against release 2.0
 # ------------------------------------------------------------------------------
 
-# Every output port must carry release 1.4's value at every clk and pclk edge
-# of every bench run, valid or not, in both revisions. Release 1.4's sources
+# Every output port must carry release 2.0's value at every clk and pclk edge
+# of every bench run, valid or not, in both revisions. Release 2.0's sources
 # come from its commit, so the check fails in a checkout without it.
 # TRACE_RTL and TRACE_CLAMP_RTL are the folders under test, and TRACE_NAME
 # names their folder of logs and traces.
+RELEASE_20      := f20b683956a02b5c50f097c97d1cfcb283bbf7ae
+V20_DIR         := $(BUILD)/v2.0
+V20_CLAMP_RTL   := $(V20_DIR)/clamp/rtl
 TRACE_BUILD     := $(BUILD)/trace
+TRACE_REF       := release_2.0
 TRACE_RTL       ?= rtl
 TRACE_CLAMP_RTL ?= $(CLAMP_SPARE_BUILD)/rtl
-TRACE_NAME      ?= release_2.0
-V13_CLAMP_RTL   := $(V13_DIR)/clamp/rtl
+TRACE_NAME      ?= release_3.0
 
 .PHONY: trace-check trace-check-fault trace-compare
 
-$(V13_CLAMP_RTL)/.patched: $(V13_DIR)/rtl/.patched
-	$(call patched_rtl,$(V13_DIR)/clamp,$(V13_DIR)/rtl,$(V13_DIR)/commit/eco/edge_clamp.patch,)
+$(V20_DIR)/rtl/.patched:
+	rm -rf $(V20_DIR)/commit && mkdir -p $(V20_DIR)/commit $(V20_DIR)/rtl
+	git archive $(RELEASE_20) rtl eco/edge_clamp.patch | tar -x -C $(V20_DIR)/commit
+	for file in $(V20_DIR)/commit/rtl/*.v; do \
+	  cmp -s $$file $(V20_DIR)/rtl/$$(basename $$file) || cp $$file $(V20_DIR)/rtl/; \
+	done
+	touch $@
 
-trace-check: $(V13_CLAMP_RTL)/.patched $(CLAMP_SPARE_BUILD)/rtl/.patched
+$(V20_CLAMP_RTL)/.patched: $(V20_DIR)/rtl/.patched
+	$(call patched_rtl,$(V20_DIR)/clamp,$(V20_DIR)/rtl,$(V20_DIR)/commit/eco/edge_clamp.patch,-F0)
+
+trace-check: $(V20_CLAMP_RTL)/.patched $(CLAMP_SPARE_BUILD)/rtl/.patched
 	rm -rf $(TRACE_BUILD)/$(TRACE_NAME)
-	$(call simulate_trace,$(V13_DIR)/rtl,$(TRACE_BUILD)/release_1.4/base,BENCH_RUNS)
-	$(call simulate_trace,$(V13_CLAMP_RTL),$(TRACE_BUILD)/release_1.4/clamp,ECO_RUNS)
+	$(call simulate_trace,$(V20_DIR)/rtl,$(TRACE_BUILD)/$(TRACE_REF)/base,BENCH_RUNS)
+	$(call simulate_trace,$(V20_CLAMP_RTL),$(TRACE_BUILD)/$(TRACE_REF)/clamp,ECO_RUNS)
 	$(call simulate_trace,$(TRACE_RTL),$(TRACE_BUILD)/$(TRACE_NAME)/base,BENCH_RUNS)
 	$(call simulate_trace,$(TRACE_CLAMP_RTL),$(TRACE_BUILD)/$(TRACE_NAME)/clamp,ECO_RUNS)
 	status=0; \
@@ -930,18 +968,18 @@ trace-compare:
 	status=0; \
 	for run in $(TRACE_RUNS); do \
 	  out=$(TRACE_BUILD)/$(TRACE_NAME)/$(TRACE_PART)/$$run.compare; \
-	  python3 scripts/trace_compare.py $(TRACE_BUILD)/release_1.4/$(TRACE_PART)/$$run.trace \
+	  python3 scripts/trace_compare.py $(TRACE_BUILD)/$(TRACE_REF)/$(TRACE_PART)/$$run.trace \
 	    $(TRACE_BUILD)/$(TRACE_NAME)/$(TRACE_PART)/$$run.trace > $$out 2>&1 || status=1; \
 	  echo "$(TRACE_PART) $$run: $$(head -1 $$out)"; \
 	done; \
 	exit $$status
 
 # A copy of rtl/ whose scan_out follows res_data outside shift passes every
-# bench run, and every trace of the base must differ from release 1.4's at
+# bench run, and every trace of the base must differ from release 2.0's at
 # scan_out.
 TRACE_FAULT := $(BUILD)/trace_fault
 
-trace-check-fault: $(V13_CLAMP_RTL)/.patched $(CLAMP_SPARE_BUILD)/rtl/.patched
+trace-check-fault: $(V20_CLAMP_RTL)/.patched $(CLAMP_SPARE_BUILD)/rtl/.patched
 	$(call patched_rtl,$(TRACE_FAULT),rtl,tb/faults/trace_fault.patch,)
 	! cmp -s rtl/vp8_me.v $(TRACE_FAULT)/rtl/vp8_me.v
 	! $(MAKE) --no-print-directory trace-check TRACE_RTL=$(TRACE_FAULT)/rtl TRACE_NAME=fault
@@ -1044,26 +1082,62 @@ ci-cases:
 	python3 model/gen_cases.py --n 4 --out $(BUILD)/ci/cases >> $(BUILD)/ci/cases.log
 	diff -r $(BUILD)/ci/cases tests/cases
 
-# ci-flow runs the floorplan check and its planted faults on the stitched
-# placement as well. The proof takes about 90 s, so its budget is cut to
-# 600 s to bound a run that finds no answer. The shift and four-state
-# simulations take under a minute together, so they run on every landing too.
-# The edge clamp revision's bench takes under a minute, so it runs too, and
-# so does the output trace check against release 1.4 (about six minutes).
-# The revision's layout needs the routed base, so it runs under make signoff
-# only.
+# The landing checks run in two lanes side by side, each step timed into
+# $(BUILD)/ci/steps.txt: the sign-off command's function checks (about 13
+# minutes) in one, and the model's cases, the layout flow to the stitched
+# placement with the floorplan check and its planted faults, equivalence,
+# the early sign-off, the shift, four-state, crossing and bench fault
+# simulations and the output trace check in the other. ci-flow runs the
+# floorplan check on the stitched placement. The proof takes about 90 s, so
+# its budget is cut to 600 s to bound a run that finds no answer. The trace
+# check runs the edge clamp revision's bench runs (ECO_RUNS) and passes only
+# if each ends BENCH PASS, so make eco-bench, the same runs, is not repeated
+# here. The revision's layout needs the routed base, so it runs under make
+# signoff only.
+CI_FUNCTION := function
+CI_OTHERS   := cases flow equiv early sims crossings trace
+
+.PHONY: ci-lane ci-step-function ci-step-cases ci-step-flow ci-step-equiv ci-step-early ci-step-sims \
+        ci-step-crossings ci-step-trace
+
 ci:
-	mkdir -p $(BUILD)/ci
+	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
 	python3 model/test_model.py
-	$(MAKE) --no-print-directory ci-cases
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-lane-function ci-lane-others
+	cat $(BUILD)/ci/steps.txt
+
+ci-lane-%:
+	for step in $(CI_$(shell echo $* | tr a-z A-Z)); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory ci-step-$$step > $(BUILD)/ci/step_$$step.log 2>&1; \
+	  code=$$?; \
+	  echo "ci step $$step: $$(( $$(date +%s) - start )) s, exit $$code" | tee -a $(BUILD)/ci/steps.txt; \
+	  [ $$code -eq 0 ] || { tail -30 $(BUILD)/ci/step_$$step.log; exit 1; }; \
+	  tail -5 $(BUILD)/ci/step_$$step.log; \
+	done
+
+ci-step-function:
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci > $(BUILD)/ci/signoff.log 2>&1 || { tail -20 $(BUILD)/ci/signoff.log; exit 1; }
 	$(call signoff_verdict,$(BUILD)/ci/signoff.log)
-	$(MAKE) --no-print-directory ci-flow
+
+ci-step-cases: ci-cases
+
+ci-step-flow: ci-flow
+
+ci-step-equiv:
 	$(MAKE) --no-print-directory equiv-placed EQUIV_WALL=600
+
+ci-step-early:
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/scan_chains/$(DESIGN).def -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci_early > $(BUILD)/ci/early.log 2>&1 || { tail -20 $(BUILD)/ci/early.log; exit 1; }
 	$(call signoff_verdict,$(BUILD)/ci/early.log)
+
+ci-step-sims:
 	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist
+
+ci-step-crossings:
 	$(MAKE) --no-print-directory crossing-sim crossing-sim-fault bench-fault
-	$(MAKE) --no-print-directory eco-bench trace-check
+
+ci-step-trace:
+	$(MAKE) --no-print-directory trace-check

@@ -128,6 +128,7 @@ set lines [list \
   "Clock insertion delay of $design" \
   [format "%-12s %s" layout $layout_dir] \
   [format "%-12s %-6s %s" mode $mode $func_sdc] \
+  [format "%-12s %s" grade "$timing_grade, core period $CORE_PERIOD ns"] \
   [format "%-12s %-6s %s" corner $corner [file tail [set cell_lib_$corner]]] \
   [format "%-12s %s" parasitics [expr {$parasitics eq "spef" ? $spef : "placement estimate, not for hand-off"}]] \
   [format "%-12s %s" unannotated "$unannotated drivers, [llength $bare_clock_drivers] of them on clock nets"] \
@@ -202,7 +203,8 @@ if {$corner eq "slow" && $parasitics eq "spef"} {
   close $body
   file delete $sdc.body
   set handoff [open $sdc w]
-  puts $handoff "# Constraints of the $mode mode as resolved on $layout_dir/$design.odb from $func_sdc,"
+  puts $handoff "# Constraints of the $mode mode at the $timing_grade grade (core period $CORE_PERIOD ns)"
+  puts $handoff "# as resolved on $layout_dir/$design.odb from $func_sdc,"
   puts $handoff "# written by flow/clock_report.tcl. Port delays count from the reference register"
   puts $handoff "# nearest the mean clock arrival at the slow corner."
   puts -nonewline $handoff $text

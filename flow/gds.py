@@ -63,5 +63,10 @@ for cell in list(layout.each_cell()):
 if missing:
     sys.exit(f"no layout for {len(missing)} cells, such as {missing[:5]}")
 
-layout.write(arguments.out)
+# Without time stamps the stream is the same byte for byte whenever the
+# same DEF is merged, so that a rebuilt GDS can be compared by checksum.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(arguments.out, save)
 print(f"GDS: {arguments.out}, {layout.cells()} cells")

@@ -20,7 +20,7 @@ CLOCKS = ('clk', 'pclk')
 # Parasitics of each corner: the greatest interconnect at the slow corner,
 # the least at the fast one.
 RC_CORNER = {'slow': '_slow.spef', 'fast': '_fast.spef'}
-HEADER_KEYS = ('layout', 'mode', 'corner', 'parasitics', 'unannotated', 'arrival', 'memories')
+HEADER_KEYS = ('layout', 'mode', 'grade', 'corner', 'parasitics', 'unannotated', 'arrival', 'memories')
 NUMBER = r'(-?\d+\.\d+)'
 REGISTERS = re.compile(rf'^  registers\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$')
 MEMORIES = re.compile(rf'^  memories\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+-$')
@@ -101,7 +101,7 @@ def read_report(path, mode, corner):
         for group in ('registers', 'memories'):
             if group not in clocks[name]:
                 fail(f'{path}: clock {name} has no {group} line')
-    return header['layout'], clocks
+    return header['layout'], header['grade'], clocks
 
 
 def main():
@@ -110,13 +110,14 @@ def main():
     parser.add_argument('--out', required=True, help='table file to write')
     args = parser.parse_args()
 
-    layouts = set()
+    layouts, grades = set(), set()
     rows = []
     for mode in MODES:
         for corner in CORNERS:
             path = os.path.join(args.folder, f'clocks_{mode}_{corner}.rpt')
-            layout, clocks = read_report(path, mode, corner)
+            layout, grade, clocks = read_report(path, mode, corner)
             layouts.add(layout)
+            grades.add(grade)
             for clock in CLOCKS:
                 for group in ('registers', 'memories'):
                     figures = clocks[clock][group]
@@ -129,6 +130,8 @@ def main():
                     rows.append([mode, corner, clock, group] + cells)
     if len(layouts) != 1:
         fail(f"the reports come from several layouts: {', '.join(sorted(layouts))}")
+    if len(grades) != 1:
+        fail(f"the reports come from several grades: {'; '.join(sorted(grades))}")
 
     heading = ['mode', 'corner', 'clock', 'group', 'pins', 'least', 'mean', 'greatest', 'skew']
     widths = [max(len(row[column]) for row in rows + [heading]) for column in range(len(heading))]
@@ -137,7 +140,8 @@ def main():
         left = [cell.ljust(width) for cell, width in zip(row[:4], widths)]
         right = [cell.rjust(width) for cell, width in zip(row[4:], widths[4:])]
         return '  '.join(left + right)
-    text = [f'Clock insertion delay and register skew of {layouts.pop()}, in ns', '',
+    text = [f'Clock insertion delay and register skew of {layouts.pop()}, in ns',
+            f'Grade: {grades.pop()}', '',
             line(heading), line(['-' * width for width in widths])]
     text += [line(row) for row in rows]
     table = '\n'.join(text) + '\n'

@@ -141,7 +141,8 @@ def main():
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
-    lines = [args.title, '=' * len(args.title), '']
+    lines = [args.title, '=' * len(args.title), '',
+             'Written by scripts/timing_breakdown.py from the output of flow/timing_breakdown.tcl.', '']
     lines += endpoint_table(read_summary(os.path.join(args.folder, 'setup_slow.txt')),
                             'Setup endpoints below 0 ns, slow corner')
     for corner in ('slow', 'fast'):

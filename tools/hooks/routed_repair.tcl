@@ -17,10 +17,15 @@ repair_routed_timing \
 # The timer reads no slew on nets that case analysis holds constant, so the
 # loop above leaves them, while sign-off times their slew: a long scan_mode
 # branch to four clock gates' test enables was seen at 2.54 ns against a
-# limit of 2.51. A last pass repairs their slew alone (-case_ports) and routes
-# the nets that it changes.
+# limit of 2.51, and at 1.64 ns against the constraints' 1.0 ns, which the
+# -case_ports pass alone left. A last pass lifts the case analysis on the
+# test ports that the stage names (::test_ports, held at 0 by the functional
+# constraints), repairs their slew, sets it again, and routes the nets that
+# it changes.
 follow_edits
+unset_case_analysis [get_ports $::test_ports]
 repair_design -slew_margin $::slew_margin -case_ports
+set_case_analysis 0 [get_ports $::test_ports]
 set result [follow_edits -detailed \
   -route_args   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] \
   -extract_args [list -ext_model_file $::rc_rules]]

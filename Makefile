@@ -723,6 +723,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory power-check power-check-fault || status=1; \
+	$(MAKE) --no-print-directory check-layout-sums check-layout-sums-fault || status=1; \
 	exit $$status
 
 # The same layouts of both revisions at the fast grade, 150 MHz: the
@@ -735,6 +736,27 @@ fast-signoff: fix-layout eco-layout
 	  signoff run signoff/$$name.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Layout checksums of release 3.0
+# ------------------------------------------------------------------------------
+
+.PHONY: check-layout-sums check-layout-sums-fault
+
+# The DEF and GDS of both release 3.0 layouts as the dev build made them at
+# THREADS=8, which the extra DRC rules check (make drc-extra): a rebuild
+# must equal them byte for byte. A copy with one byte changed must fail.
+LAYOUT_SUMS := eco/release_3.0_layout.md5
+
+check-layout-sums: $(SPARE_FINAL).gds $(CLAMP_SPARE_FINAL).gds
+	cd $(BUILD) && md5sum -c $(CURDIR)/$(LAYOUT_SUMS)
+
+check-layout-sums-fault: $(SPARE_FINAL).gds
+	rm -rf $(BUILD)/sums_fault && mkdir -p $(BUILD)/sums_fault/final
+	cp $(SPARE_FINAL).gds $(BUILD)/sums_fault/final/$(DESIGN).gds
+	printf 'x' | dd of=$(BUILD)/sums_fault/final/$(DESIGN).gds bs=1 seek=100 conv=notrunc 2> /dev/null
+	grep ' final/$(DESIGN).gds$$' $(LAYOUT_SUMS) > $(BUILD)/sums_fault/sums.md5
+	! ( cd $(BUILD)/sums_fault && md5sum -c sums.md5 )
 
 # ------------------------------------------------------------------------------
 # Timing breakdown at a grade

@@ -25,6 +25,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# Transitions of at most 15% of the mode's core clock period: in the
+# functional mode 1.0 ns at the fast grade and 1.09 ns at the standard
+# grade, well inside the library's 2.5 ns, so that a weak driver of a long
+# net is sized or buffered by repair rather than costing up to 1.6 ns and a
+# longer setup time at its register. In the shift mode, at 40 ns, the
+# library's limit binds: the scan enable switches only there.
+set_max_transition [expr {0.15 * $core_period}] [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------

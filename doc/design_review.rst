@@ -14,7 +14,8 @@ mirror of S4, from the reset-domain crossing rule written for release 1.2,
 S7 to S9 from a simulation of the APB register file and the command
 receiver alone at the real clock periods after release 1.2, R10 to R13
 from a review of the plan for the spare cells of release 1.4, and R14 to
-R16 from a review of the plan for the power recovery of release 2.0. No
+R16 from a review of the plan for the power recovery of release 2.0, and
+R17 to R20 from a review of the plan for the 150 MHz grade of release 3.0. No
 requirement was eased for any finding. The column *Covered by* names the
 testbench run (section 3 of the testbench notes) or the layout run
 (``runs/``) that shows the fix.
@@ -136,4 +137,21 @@ R15  Editing the window RTL breaks the edge clamp     medium   The patch is reba
 R16  The extra DRC rules on four layouts do not fit a medium   They run on both 2.0 layouts only, each started in    run r25 (start, end or limit and
      session                                                   the background as soon as its GDS exists, with a      markers of each run)
                                                                stated time limit
+R17  A miss at 150 MHz leaves main without a signed-  high     Each failing fast-grade item would stand in           run r27 (both grades met on the dev
+     off build of the release that it keeps                    ``signoff/pending`` with its figure and cause, and    build, no pending row); the release
+                                                               release 3.0 be declared at the standard grade only    run of release 3.0 (not yet made)
+                                                               or main returned to release 2.0
+R18  The extra DRC rules cannot check the released    medium   The runs start at the beginning of a session on GDS   ``eco/release_3.0_layout.md5`` and
+     GDS within one session                                    whose checksums are recorded; the release run's       ``make check-layout-sums`` (its fault
+                                                               rebuilt GDS must equal them (``make                   fails); the runs themselves not yet
+                                                               check-layout-sums``)                                  made on the 3.0 GDS
+R19  Hold at the slow corner is left out of the fast  medium   Base 3.0's hold repair covers both corners at the     run r27 (the command's hold items at
+     grade's targets                                           fast grade's period, and sign-off times hold at the   every mode and corner pass at both
+                                                               slow and the fast corner in both grades               grades: functional +0.173 ns slow,
+                                                                                                                     +0.054 ns fast)
+R20  The revision's reserve is too small and misses   medium   At least 0.6 ns of setup at 6.666 ns on the clamped   run r27 (dry run on the first base
+     the coarse read row                                       read-row paths of both windows; the dry run on the    3.0 timed at 6.666 ns; clamped read
+                                                               first base 3.0 timed at 6.666 ns before the base is   row of revision 3.0 +1.16 ns into
+                                                               taken                                                 the banks, more into the coarse
+                                                                                                                     memory)
 ==== ================================================ ======== ===================================================== ====================================

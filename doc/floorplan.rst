@@ -159,8 +159,8 @@ output in the next cycle.
 6. Spare cells
 ==============
 
-Base 2.0 carries spare cells placed by plan, so that a late change can be
-made in metal and vias alone. The edge clamp revision 2.0 is such a change
+Base 3.0 carries spare cells placed by plan, so that a late change can be
+made in metal and vias alone. The edge clamp revision 3.0 is such a change
 (revisions and layout ECOs, section 10). The plan is ``flow/spares.txt``,
 which the spare placement stage reads, and ``make spare-report`` checks each
 layout against it.
@@ -169,11 +169,12 @@ layout against it.
 -----------
 
 The mix is taken from the change that the spares must carry first: the edge
-clamp revision's netlist as a netlist update of a first routed base 2.0
-layout without spares, recorded and not kept (``make spare-dry-run``, run
-r23). The update adds 110 cells, removes 38 buffers and inverters of the
-row address trees and moves 43 memory address pins to new nets, much as on
-base 1.3 in release 1.4. The following table gives its registers by clock and
+clamp revision's netlist as a netlist update of a first routed base 3.0
+layout without spares, built at the fast grade and recorded, not kept
+(``make spare-dry-run``, run r27). The update adds 108 cells, removes 57
+buffers and inverters of the row address trees and moves 43 memory address
+pins to new nets, much as on base 2.0 (110 added, 38 removed, 43 moved in
+run r23). The following table gives its registers by clock and
 reset.
 
 ============================================= ====== =============== ==========
@@ -194,23 +195,24 @@ Since release 2.0 they are mapped for the fewest levels rather than the
 least area, because spares stand apart and every level costs a long wire:
 on the first revision built on base 2.0 the window part's 16 levels of an
 area mapping left its worst path 1.07 ns short, where a mapping for speed
-has 9. The following table gives both mappings of the window part and the
-APB side.
+has 9. The following table gives the speed mapping of the window part and
+the APB side on the first base 3.0 (run r27), with the window part's on
+the first base 2.0 (run r23) beside it.
 
-============ =================== ================== ==========
-Spare type   Window part, speed  Window part, area  APB side
-============ =================== ================== ==========
-AOI21        11                  8
-AOI22        17                  13
-INV          37                  23                 1
-NAND2        19                  12
-NAND3        16                  6
-NOR2         25                  26
-OAI21        7                   5                  4
-XNOR2        5                   6
-XOR2         2                   1
-Total        139                 100                5
-============ =================== ================== ==========
+============ ==================== ==================== ==========
+Spare type   Window part, 3.0     Window part, 2.0     APB side
+============ ==================== ==================== ==========
+AOI21        10                   11
+AOI22        14                   17
+INV          28                   37                   1
+NAND2        20                   19
+NAND3        12                   16
+NOR2         20                   25
+OAI21        13                   7                    4
+XNOR2        4                    5
+XOR2         1                    2
+Total        122                  139                  5
+============ ==================== ==================== ==========
 
 The APB side's cells lie up to 50 um further west and north than on base
 1.3, at x 1,298 to 1,327 um and y 324 to 699 um, so region b's box is moved
@@ -231,28 +233,31 @@ receiver and holds the APB side's cells and flops with a reserve for a
 crossing change of release 1.2's size. Region c is a grid over the rest of
 the core, off the memories and the keep-outs and only where placed logic
 lies near (a quarter of the mean logic density within 70 um), with at least
-1% of the base's cells. The following table gives the planned count by type
-and region.
+1% of the base's cells. Since release 3.0 most buffers in region a and
+half of those in region c are of the larger size: on the revisions built
+on the first bases 3.0, the row address branches of the clamp ran on
+``sg13g2_buf_2`` spares driving up to 211 fF, 0.65 ns a stage (run r27).
+The following table gives the planned count by type and region.
 
 ===================== ====== ====== ======
 Type                  a      b      c
 ===================== ====== ====== ======
-sg13g2_nand2_1        38     6      120
+sg13g2_nand2_1        40     6      120
 sg13g2_nand3_1        32     2      30
 sg13g2_nor2_1         52     6      120
 sg13g2_inv_1          74     6      120
 sg13g2_a21oi_1        22     4      60
-sg13g2_o21ai_1        14     8      60
+sg13g2_o21ai_1        26     8      60
 sg13g2_a22oi_1        34     2      30
 sg13g2_mux2_1         4      2      30
 sg13g2_xor2_1         4      2      20
 sg13g2_xnor2_1        12     2      20
-sg13g2_buf_2          40     4      40
-sg13g2_buf_4          20     2      20
+sg13g2_buf_2          20     4      40
+sg13g2_buf_4          50     2      40
 sg13g2_dlygate4sd3_1  14     4      20
 sg13g2_sdfrbpq_1      18     8      30
 sg13g2_antennanp      8      4
-Total                 386    62     720
+Total                 410    62     740
 ===================== ====== ====== ======
 
 The spares go in after global placement (``flow/spare_place.tcl``), on a
@@ -261,11 +266,12 @@ box holds the whole mix, and are legalized with the rest of the cells. They
 are then held while the detailed placement is improved, since their tie
 nets would pull them together. Spare gates, diodes and tie cells are kept
 from every later repair (``dont_touch``), which the revision's stage lifts.
-The 1,168 spares take 13,532 um2 and their 622 tie cells 4,514 um2, and
-utilization of the core, memories included, is 52.5% after detailed
-placement against 52.1% on the first build without them (run r23).
+The 1,212 spares take 13,419 um2 and their 648 tie cells 4,703 um2 (by the
+cells' LEF sizes in the final DEF), and utilization of the core, memories
+included, is 53.6% after detailed placement against 53.2% on the first
+build without them (run r27).
 
-The following picture gives the spares of base 2.0 in run r23, drawn by
+The following picture gives the spares of base 3.0 in run r27, drawn by
 ``scripts/spare_picture.py`` (``make spare-pictures``): region a in red,
 region b in green and region c in blue, with the plan's boxes outlined and
 tie cells as smaller marks of their region's colour, over the standard-cell
@@ -288,8 +294,8 @@ revision is laid out.
 
 A spare gate has its inputs tied low, a diode its pin tied low, a spare flop
 its D low and its reset high, and its other pins on the clock, scan enable
-and chain. Outputs are open. The 622 tie cells take 2,360 pins, at most six each, within 60 um, so that every tie can take two more pins of cells that a later
-change frees. Names say spare and region: ``spare_a_17`` and
+and chain. Outputs are open. The 648 tie cells take 2,430 pins, at most six each, within 60 um, so that
+every tie can take two more pins of cells that a later change frees. Names say spare and region: ``spare_a_17`` and
 ``spare_a_tie_3_tielo``.
 
 A metal-only change can add no diode. The router's antenna repair inserts
@@ -310,7 +316,7 @@ for region c what the row address branches at the bank stacks take.
 ====== ======= ========
 Region Base    Revision
 ====== ======= ========
-a      386     160
+a      410     160
 b      62      45
-c      720     680
+c      740     680
 ====== ======= ========

@@ -27,7 +27,7 @@ reset of its clock is asserted (``rst_n`` for ``clk``, ``presetn`` for
 ============== ===== ===== ===== ===== ======= ===============================================
 Port           Dir   Width Reset Edge  Clock   Function
 ============== ===== ===== ===== ===== ======= ===============================================
-clk            in    1     -     south         Core clock, 137.5 MHz
+clk            in    1     -     south         Core clock, 137.5 MHz; fast grade 150 MHz
 rst_n          in    1     -     south         Core reset, active low, asynchronous assertion
 pclk           in    1     -     south         APB clock, 50 MHz, asynchronous to clk
 presetn        in    1     -     south         APB reset, active low, asynchronous assertion

@@ -7,7 +7,8 @@ Warta-ME motion estimation engine: specification
 
 ``vp8_me`` finds the motion of each 16x16 luma macroblock of a 720p30 VP8
 encoder against one reference frame. It is a flat IHP SG13G2 block of about
-57,000 standard cells and 13 SRAM macros, clocked at 137.5 MHz. Each
+57,000 standard cells and 13 SRAM macros, clocked at 137.5 MHz in its
+standard grade and at 150 MHz in its fast grade, one layout for both. Each
 macroblock gets a coarse exhaustive search of a 4:1 decimated window over
 +/-40 horizontal and +/-20 vertical samples, a full-sample refinement around
 the two best coarse hits and the three VP8 predictors, a quarter-sample
@@ -564,7 +565,8 @@ search_done           1            Pulse to the sequencer once the reads of the 
 7.1 Clocks and resets
 ---------------------
 
-``clk`` (7.272 ns) clocks the stream ports and the whole datapath, and
+``clk`` (7.272 ns at the standard grade, 6.666 ns at the fast grade)
+clocks the stream ports and the whole datapath, and
 ``pclk`` (20 ns) the APB slave and register file. They are asynchronous.
 Configuration crosses from pclk to clk as held data qualified by a
 synchronized toggle and acknowledged back, commands cross as toggles, and

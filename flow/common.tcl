@@ -197,3 +197,121 @@ proc um {dbu} {
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# Timing-driven placement and repair keep two kinds of cells as they are.
+# Spare flops, left free until the clock tree has taken their clock pins,
+# keep their cell like the other spares from then on. The first stage of each synchronizer keeps a
+# bare wire to its second stage: repair may size the stage, but adds no
+# buffer or inverter between the two, which the reset-domain and crossing
+# checks need adjacent. With "links" only the links are marked, ahead of
+# the clock tree. Returns the counts; no synchronizer found stops the stage.
+proc protect_from_repair {{what all}} {
+  set flops 0
+  set links 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {$what eq "all" && [regexp {^spare_[a-z]+_[0-9]+$} $name] \
+          && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr flops
+    } elseif {[string match {*_sync.first$_DFF*} $name]} {
+      set net [[$inst findITerm Q] getNet]
+      if {$net eq "NULL"} {
+        error "synchronizer stage $name drives no net"
+      }
+      $net setDoNotTouch 1
+      incr links
+    }
+  }
+  if {!$links} {
+    error "no synchronizer first stage found"
+  }
+  puts "protect_from_repair: $flops spare flops, $links synchronizer links dont_touch"
+  return [list $flops $links]
+}
+
+# Scan stitching and a revision's netlist update connect chains through a
+# synchronizer's first stage, so these stages lift the marks that
+# protect_from_repair put on the synchronizer links; the revision's stages
+# run no repair, and stitching sets the marks again when it is done.
+proc lift_synchronizer_links {} {
+  set lifted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {*_sync.first$_DFF*} [$inst getName]]} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      incr lifted
+    }
+  }
+  puts "lift_synchronizer_links: $lifted links"
+}
+
+# Value that a tie cell gives a net, through buffers and inverters, or an
+# empty string for a net that logic drives.
+proc constant_of {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      sg13g2_tiehi {
+        return [expr {$inverted ? 0 : 1}]
+      }
+      sg13g2_tielo {
+        return [expr {$inverted ? 1 : 0}]
+      }
+      sg13g2_buf_* {
+        set net [[$inst findITerm A] getNet]
+      }
+      sg13g2_inv_* {
+        set inverted [expr {!$inverted}]
+        set net [[$inst findITerm A] getNet]
+      }
+      default {
+        return ""
+      }
+    }
+  }
+  return ""
+}
+
+# Buffers and inverters that drive nothing, as an old tie tree leaves them,
+# are removed with their nets, sweeping until none is left. Returns the
+# count.
+proc sweep_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set swept 1
+  while {$swept} {
+    set swept 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+      set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+      set net [$output getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+      set input_net [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      if {$input_net ne "NULL" && [llength [$input_net getITerms]] + [llength [$input_net getBTerms]] == 0} {
+        odb::dbNet_destroy $input_net
+      }
+      incr removed
+      set swept 1
+    }
+  }
+  return $removed
+}

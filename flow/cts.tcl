@@ -150,6 +150,15 @@ detailed_placement
 read_constraints
 estimate_parasitics -placement
 
+protect_from_repair
+
+# Sign-off times the slew of the scan enable and scan_mode trees in every
+# mode, while the functional constraints hold both ports constant and the
+# timer then reads no slew on their nets. One pass with that case analysis
+# lifted repairs them too; the constraints' case analysis is then set again.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin
 # Logic keeps its structure, so that equivalence stays quick to prove.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

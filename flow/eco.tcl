@@ -22,6 +22,9 @@ file mkdir $reports
 # Hold at the memories and slew at their pins move once the wires are
 # extracted; the layout tool's routed repair extracts, repairs, reroutes the
 # changed nets and checks each round.
+# Test ports that the functional constraints hold at 0 by case analysis;
+# the routed repair lifts it for one pass on their slew.
+set ::test_ports {scan_en scan_mode}
 run_hook routed_repair
 
 check_placement -verbose

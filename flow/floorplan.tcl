@@ -58,45 +58,6 @@ lassign [size_of [lindex $aboves 0]]   above_width above_height
 # Constant memory pins
 # ------------------------------------------------------------------------------
 
-# Value that a tie cell gives a net, through buffers and inverters, or an
-# empty string for a net that logic drives.
-proc constant_of {net} {
-  set inverted 0
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        break
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    switch -glob $master {
-      sg13g2_tiehi {
-        return [expr {$inverted ? 0 : 1}]
-      }
-      sg13g2_tielo {
-        return [expr {$inverted ? 1 : 0}]
-      }
-      sg13g2_buf_* {
-        set net [[$inst findITerm A] getNet]
-      }
-      sg13g2_inv_* {
-        set inverted [expr {!$inverted}]
-        set net [[$inst findITerm A] getNet]
-      }
-      default {
-        return ""
-      }
-    }
-  }
-  return ""
-}
-
 proc is_clock_pin {iterm} {
   string match *CLK [[$iterm getMTerm] getName]
 }
@@ -349,28 +310,7 @@ foreach inst $memories {
 }
 
 # Buffers and inverters of the old tie trees that now drive nothing.
-set removed 0
-set swept 1
-while {$swept} {
-  set swept 0
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]
-        && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" : "Y"}]]
-    set net [$output getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
-    set input_net [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    if {$input_net ne "NULL" && [llength [$input_net getITerms]] + [llength [$input_net getBTerms]] == 0} {
-      odb::dbNet_destroy $input_net
-    }
-    incr removed
-    set swept 1
-  }
-}
+set removed [sweep_idle_buffers]
 puts "Floorplan: $tied memory pins on $ties tie cells, $removed idle buffers removed"
 
 # ------------------------------------------------------------------------------

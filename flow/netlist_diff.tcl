@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 set ::eco_target $diff_dir/target.v
+lift_synchronizer_links
 run_hook functional_eco
 
 # ------------------------------------------------------------------------------

@@ -137,6 +137,10 @@ foreach chain $chains index [lsearch -all $chains *] {
 # Stitch
 # ------------------------------------------------------------------------------
 
+# The chains pass through the synchronizers' first stages, so their links
+# are opened for stitching and held again before the scan enable's repair.
+lift_synchronizer_links
+
 proc output_net {inst} {
   set output [$inst findITerm Q]
   if {[$output getNet] eq "NULL"} {
@@ -202,6 +206,7 @@ foreach chain $ordered index [lsearch -all $ordered *] {
 # is buffered only when repair is told to take such ports too.
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
+protect_from_repair links
 repair_design -case_ports
 detailed_placement
 

@@ -14,7 +14,7 @@ set func_sdc        constraints/vp8_me_func.sdc
 # the same layout is signed off at both. A script that times the layout at
 # another grade names it in the environment variable GRADE.
 set grade_periods   {standard 7.272 fast 6.666}
-set layout_grade    standard
+set layout_grade    fast
 set timing_grade    [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : $layout_grade}]
 if {![dict exists $grade_periods $timing_grade]} {
   error "settings.tcl: no grade $timing_grade"

@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+lift_synchronizer_links
 
 run_hook open_edits
 
@@ -749,15 +750,84 @@ dict for {name net} $input_nets {
     }
   }
   if {[llength $sinks] <= $cts_cluster_size && !$far} continue
-  foreach sink $spare_sinks {
+  # The new buffer is a load of the net too: where the base's own loads
+  # already fill the fanout limit, the ones nearest the spare loads go
+  # behind the buffer with them.
+  set moved $spare_sinks
+  set base_sinks [lmap sink $sinks {
+    if {$sink in $spare_sinks} continue
+    set sink
+  }]
+  set excess [expr {[llength $base_sinks] + 1 - $cts_cluster_size}]
+  if {$excess > 0} {
+    set middle [centre $spare_sinks]
+    set nearest [lsort -integer -index 0 [lmap sink $base_sinks {
+      list [distance $middle [pin_xy $sink]] $sink
+    }]]
+    foreach item [lrange $nearest 0 [expr {$excess - 1}]] {
+      lappend moved [lindex $item 1]
+    }
+  }
+  foreach sink $moved {
     $sink disconnect
   }
-  puts $tree_report "$name: [llength $sinks] loads[expr {$far ? ", spare loads far from the driver" : ""}]"
-  branch $net $spare_sinks ${name}_spares pool 1 [expr {$far ? [[$driver getInst] getLocation] : ""}]
+  puts $tree_report "$name: [llength $sinks] loads[expr {$far ? ", spare loads far from the driver" : ""}][expr {$excess > 0 ? ", $excess base loads moved with them" : ""}]"
+  branch $net $moved ${name}_spares pool 1 [expr {$far ? [[$driver getInst] getLocation] : ""}]
   incr tree_count
 }
 close $tree_report
 puts "spare_revision: $tree_count spread nets buffered"
+
+# ------------------------------------------------------------------------------
+# Larger buffers on long branches
+# ------------------------------------------------------------------------------
+
+# A used spare sg13g2_buf_2 whose branch spans over 300 um hands its pins to
+# a free sg13g2_buf_4 within 60 um, where there is one, and takes its input
+# back to the nearest spare tie: on the first base 3.0 such a branch of the
+# clamped row address cost 0.65 ns on the smaller buffer (run r27).
+set long_branch [dbu 300]
+set swap_reach  [dbu 60]
+set swap_report [open $reports/spare_buffer_swaps.rpt w]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[a-z]+_[0-9]+$} [$inst getName]] || [is_free $inst]} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  lassign [span_of [concat [sinks_of $net] [list $output]]] width height
+  if {$width + $height <= $long_branch} continue
+  set here [$inst getLocation]
+  set best ""
+  set best_distance $swap_reach
+  foreach candidate $pool {
+    if {[[$candidate getMaster] getName] ne "sg13g2_buf_4"} continue
+    set d [distance $here [$candidate getLocation]]
+    if {$d <= $best_distance} {
+      set best_distance $d
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    puts $swap_report "[$inst getName]: [$net getName] spans [expr {($width + $height) / [dbu 1]}] um, no free sg13g2_buf_4 within 60 um"
+    continue
+  }
+  set source [[$inst findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  $output disconnect
+  [$best findITerm A] disconnect
+  [$best findITerm X] disconnect
+  [$best findITerm A] connect $source
+  [$best findITerm X] connect $net
+  tie_to [$inst findITerm A] tielo
+  set pool [lsearch -all -inline -not -exact $pool $best]
+  lappend pool $inst
+  puts $swap_report "[$inst getName] -> [$best getName]: [$net getName] spans [expr {($width + $height) / [dbu 1]}] um"
+  incr swapped
+}
+close $swap_report
+puts "spare_revision: $swapped long branches moved onto larger buffers"
 
 # Nets that the change left without pins
 set emptied 0

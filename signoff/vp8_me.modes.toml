@@ -15,3 +15,8 @@ vars = { CORE_PERIOD = "7.272" }
 name = "shift"
 sdc  = ["constraints/vp8_me_shift.sdc"]
 vars = { CORE_PERIOD = "7.272" }
+
+# The workload's bench run at the grade's core period, as the power check
+# times it
+[power]
+workload = "test=workload +period_ns=7.272"

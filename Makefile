@@ -791,19 +791,25 @@ timing-breakdown: $(SPARE_FINAL).odb $(CLAMP_SPARE_FINAL).odb $(call corner_spef
 .PHONY: drc-extra
 
 # The kit's extra DRC rules, which the release bars leave out on a block of
-# this size, run on one core for well over an hour a layout. Each layout's
-# drc check with them runs in the background as soon as its GDS exists, in
-# a folder of its own and within DRC_EXTRA_LIMIT, and a run cut off by the
+# this size, run for hours a layout. Each layout's drc check with them runs
+# in the background as soon as its GDS exists, in a folder of its own, with
+# DRC_EXTRA_JOBS jobs and within DRC_EXTRA_LIMIT, and a run cut off by the
 # limit fails. In run r25 the extra rules alone took 4 h 31 and 4 h 37 min
-# on one core, and the whole check 5 h 29 min on base 2.0; the revision's
-# was cut off at 5.5 hours in its main rules. The limit leaves room for both.
+# on one job each, and the whole check 5 h 29 min on base 2.0; the
+# revision's was cut off at 5.5 hours in its main rules. The sign-off
+# command runs the rules' parts side by side with more jobs. Both GDS must
+# first equal the recorded checksums of release 3.0 (LAYOUT_SUMS).
 DRC_EXTRA_LIMIT := 7h
+DRC_EXTRA_JOBS  ?= 1
 
 drc-extra: $(SPARE_FINAL).gds $(CLAMP_SPARE_FINAL).gds
 	mkdir -p $(BUILD)/drc_extra
+	cd $(BUILD) && md5sum -c $(CURDIR)/$(LAYOUT_SUMS) | tee drc_extra/sums.txt
+	date -u '+start %FT%TZ' | tee $(BUILD)/drc_extra/start.txt
 	status=0; \
 	for name in $(DESIGN) $(DESIGN)_eco; do \
-	  ( timeout $(DRC_EXTRA_LIMIT) signoff run signoff/$$name.drc_extra.toml -D build=$(BUILD) --only drc -j 1 \
+	  ( timeout $(DRC_EXTRA_LIMIT) signoff run signoff/$$name.drc_extra.toml -D build=$(BUILD) --only drc \
+	      -j $(DRC_EXTRA_JOBS) \
 	      --out $(BUILD)/drc_extra/$$name > $(BUILD)/drc_extra/$$name.log 2>&1; \
 	    echo "exit $$?" >> $(BUILD)/drc_extra/$$name.log ) & \
 	done; \

@@ -105,6 +105,9 @@ ci-flow: $(BUILD)/scan_chains/$(DESIGN).odb check-floorplan
 
 CHECK_DEF ?= $(BUILD)/scan_chains/$(DESIGN).def
 
+# The stitched placement's DEF comes with its database.
+$(BUILD)/scan_chains/$(DESIGN).def: $(BUILD)/scan_chains/$(DESIGN).odb ;
+
 check-floorplan: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --faults
@@ -1110,7 +1113,8 @@ ci-cases:
 	python3 model/gen_cases.py --n 4 --out $(BUILD)/ci/cases >> $(BUILD)/ci/cases.log
 	diff -r $(BUILD)/ci/cases tests/cases
 
-# The landing checks run in two lanes side by side, each step timed into
+# The landing checks run in two lanes side by side, each step one make at a
+# time within its lane and timed into
 # $(BUILD)/ci/steps.txt: the sign-off command's function checks (about 13
 # minutes) in one, and the model's cases, the layout flow to the stitched
 # placement with the floorplan check and its planted faults, equivalence,
@@ -1137,7 +1141,7 @@ ci:
 ci-lane-%:
 	for step in $(CI_$(shell echo $* | tr a-z A-Z)); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory ci-step-$$step > $(BUILD)/ci/step_$$step.log 2>&1; \
+	  $(MAKE) --no-print-directory -j 1 ci-step-$$step > $(BUILD)/ci/step_$$step.log 2>&1; \
 	  code=$$?; \
 	  echo "ci step $$step: $$(( $$(date +%s) - start )) s, exit $$code" | tee -a $(BUILD)/ci/steps.txt; \
 	  [ $$code -eq 0 ] || { tail -30 $(BUILD)/ci/step_$$step.log; exit 1; }; \

@@ -807,7 +807,8 @@ DRC_EXTRA_JOBS  ?= 1
 
 drc-extra: $(SPARE_FINAL).gds $(CLAMP_SPARE_FINAL).gds
 	mkdir -p $(BUILD)/drc_extra
-	cd $(BUILD) && md5sum -c $(CURDIR)/$(LAYOUT_SUMS) | tee drc_extra/sums.txt
+	cd $(BUILD) && { md5sum -c $(CURDIR)/$(LAYOUT_SUMS) > drc_extra/sums.txt; code=$$?; cat drc_extra/sums.txt; \
+	  exit $$code; }
 	date -u '+start %FT%TZ' | tee $(BUILD)/drc_extra/start.txt
 	status=0; \
 	for name in $(DESIGN) $(DESIGN)_eco; do \

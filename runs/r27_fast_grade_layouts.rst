@@ -166,3 +166,42 @@ The DEF and GDS checksums of both layouts are in
 ``eco/release_3.0_layout.md5``; ``make check-layout-sums`` compares a
 rebuild with them. The reset-domain crossing check and the spare report
 pass on both layouts.
+
+5. Extra DRC rules and CI
+=========================
+
+``make drc-extra`` started on both GDS of the final build at 02:57 UTC,
+after both had matched ``eco/release_3.0_layout.md5``, with two jobs a
+layout (``DRC_EXTRA_JOBS=2``). With two jobs the sign-off command ran the
+extra rules as one process beside the main rules, which at the 4.5 hours
+of run r25 would not have ended within the session, so both runs were
+stopped at 03:24 with no verdict. By then the main rules' wells and front-
+end parts had ended with no marker on either layout, and the back-end part
+was running. An earlier whole run of ``vp8_me_150`` on attempt 2 with
+eight jobs had split the extra rules into six parts, of which five ended
+within an hour with no marker; it was stopped with the sixth still
+running when attempt 2 was dropped. The revision 2.0 check that the limit
+had cut off in run r25 was started again at 00:05 and stopped at 02:58 in
+its extra rules, with no verdict, to free its core.
+
+A first ``bash .ci/run`` at 988a357 failed after 17 s in its flow step:
+under the lanes' ``-j 2`` the floorplan check started before the stitched
+placement existed; 94d933b runs each step's make with ``-j 1``. ``bash
+.ci/run`` in a fresh clone of 94d933b with an empty home then passed in
+843 s, beside the release run r28, against 1,883 s at e96ec2d. The steps
+(``build/ci/steps.txt``): the sign-off command's function checks 693 s in
+one lane; cases 9 s, flow 91 s, equivalence 132 s, early sign-off 97 s,
+simulations 80 s, crossings 20 s and the output trace 406 s in the other.
+
+6. Sign-off record
+==================
+
+``runs/signoff.csv`` was renewed with ``--record`` on the final build for
+all four configurations, with the checks design, size, bench, placement,
+slack, power, routing, sdc, exceptions, constrained, frozen and goals
+(``--only``). The base's frozen check could not run there (the dev build
+held no release 1.4 DEF) and gives no figure; the revision's passed. The
+release run r28 of 988a357, which started before this record, failed the
+record check on the old rows of release 2.0 (setup slack and wire length
+out of their 2%), and has no rows for the fast grade.
+

@@ -192,6 +192,9 @@ placement existed; 94d933b runs each step's make with ``-j 1``. ``bash
 (``build/ci/steps.txt``): the sign-off command's function checks 693 s in
 one lane; cases 9 s, flow 91 s, equivalence 132 s, early sign-off 97 s,
 simulations 80 s, crossings 20 s and the output trace 406 s in the other.
+At 4204b3b, with no other run on the machine, it passed in 759 s (function
+checks 660 s; cases 5, flow 63, equivalence 117, early sign-off 98,
+simulations 69, crossings 19 and trace 382 s).
 
 6. Sign-off record
 ==================

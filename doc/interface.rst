@@ -13,8 +13,9 @@ rate weight and starts each frame. All stream ports are on ``clk``, and the
 register ports are on ``pclk``.
 
 The sizing parameter ``SAD_CANDIDATES`` (written N below) sets the number of
-candidates that the SAD array evaluates per cycle. It changes only the
-initiation interval, never the results.
+candidates that the SAD array evaluates per cycle. It sets the initiation
+interval and the size of the full-sample regions (specification, section
+3.3), so the results depend on it.
 
 2. Ports
 ========
@@ -160,13 +161,13 @@ The initiation interval II is fixed by N, as the following table gives.
 =============== ====================== ======================================
 N               II (cycles)            Mean over a 1280x720 frame (cycles)
 =============== ====================== ======================================
-3               1,056                  1,066.4
-4, 5, 6         1,024                  1,034.4
+3               1,056                  1,066.6
+4, 5, 6         1,024                  1,034.6
 =============== ====================== ======================================
 
 The mean includes the row change, where six strips wait for the last
-macroblock's search (section 4.2), which adds 832 cycles per row of 80
-macroblocks.
+macroblock's search (section 4.2), which adds 847 cycles (64 + 767 + 16)
+per row of 80 macroblocks.
 
 The first result beat of every macroblock leaves exactly LATENCY = 1,200
 cycles after its first current beat. If the first current beat is sampled at
@@ -178,7 +179,9 @@ ready signal, so the receiver must take every beat.
 7. Result beats
 ===============
 
-Each macroblock gives six result beats. Vectors are two's complement. The
+Each macroblock gives six result beats. ``mb_y`` and ``mb_x`` always give
+the macroblock's position, also where its results are undefined (sections
+4.2 and 5). Vectors are two's complement. The
 16x16 vector is in quarter samples, and split vectors are in whole samples.
 
 The following table gives beat 0.
@@ -314,7 +317,10 @@ macroblock sets its flag at the clk edge after the one that sampled the beat.
 CORE_RESET is set and clears as section 9 gives.
 
 BUSY is set by an accepted START, and every later transfer reads it set until
-the core ends the frame or ``rst_n`` is asserted. The core ends the frame at
+the core ends the frame or ``rst_n`` is asserted. After ``rst_n`` falls, a
+read whose access phase begins five pclk cycles or more after the fall
+returns BUSY and the three flags clear, and an earlier read can return
+either value. The core ends the frame at
 the clk edge that ends the cycle of its last result beat, and BUSY then
 clears as given above.
 
@@ -332,9 +338,10 @@ A write of 1 to COMMAND.START starts a frame. START is refused with PSLVERR,
 and has no effect, while BUSY is set, while CORE_RESET is set, or when
 FRAME_SIZE is illegal. BUSY and CORE_RESET are judged exactly as a STATUS
 read in the place of the START would return them, so the answer always
-agrees with such a read. The core begins the frame at most 12 clk cycles
-after the accepted transfer's ``apb_pready`` cycle, so the first reference
-beat of a frame may come 16 clk cycles after that cycle.
+agrees with such a read. The core begins the frame at or before the 12th clk
+edge after the end of the accepted transfer's ``apb_pready`` cycle, so the
+first reference beat of a frame may be sampled at the 16th clk edge after
+it.
 
 The frame geometry is taken at START. A FRAME_SIZE write during a frame
 changes only the register, and takes effect at the next START.
@@ -428,9 +435,10 @@ cycle if that is later.
 ``rst_n`` reaches the APB logic only through a two-flop synchronizer and one
 more flop, all without reset. CORE_RESET is set at the third pclk edge after
 ``rst_n`` falls, or at the fourth where the fall comes within the setup time
-of the first. A START or STATUS read answered before then sees CORE_RESET
-clear, and such a START is accepted and then abandoned, as a START that has
-not reached the core. ``presetn`` does not change CORE_RESET.
+of the first. A START or STATUS read whose access phase begins before then
+sees CORE_RESET clear, and such a START is accepted and then abandoned, as a
+START that has not reached the core. One whose access phase begins then or
+later sees it set. ``presetn`` does not change CORE_RESET.
 
 ``presetn`` reaches the core only through a two-flop synchronizer of
 ``clk``, which sets the core's flag of the APB reset at the second clk edge

@@ -2231,7 +2231,7 @@ module vp8_me_tb;
         check_status(REF_DROPPED | CUR_DROPPED, STATUS_ALL, "while beats come before a START");
         command_start(1'b1, "while beats of both streams arrive");
 
-        // The core begins the frame by the 12th clk edge after the ready cycle, so beats stop at the 16th
+        // The core begins within 12 clk cycles of the ready cycle, so beats stop after 16
         stop_edge = clk_edges + 16;
         repeat (8) @(posedge pclk);
         if (planted("start_clear"))

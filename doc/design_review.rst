@@ -137,14 +137,15 @@ R15  Editing the window RTL breaks the edge clamp     medium   The patch is reba
 R16  The extra DRC rules on four layouts do not fit a medium   They run on both 2.0 layouts only, each started in    run r25 (start, end or limit and
      session                                                   the background as soon as its GDS exists, with a      markers of each run)
                                                                stated time limit
-R17  A miss at 150 MHz leaves main without a signed-  high     Each failing fast-grade item would stand in           runs r27 and r28 (both grades met,
-     off build of the release that it keeps                    ``signoff/pending`` with its figure and cause, and    no pending row; r28 failed only the
-                                                               release 3.0 be declared at the standard grade only    sign-off record, since renewed)
-                                                               or main returned to release 2.0
+R17  A miss at 150 MHz leaves main without a signed-  high     Each failing fast-grade item would stand in           runs r27 and r29 (both grades met,
+     off build of the release that it keeps                    ``signoff/pending`` with its figure and cause, and    no pending row; release run r29
+                                                               release 3.0 be declared at the standard grade only    SIGNOFF PASS in all four
+                                                               or main returned to release 2.0                       configurations)
 R18  The extra DRC rules cannot check the released    medium   The runs start at the beginning of a session on GDS   ``eco/release_3.0_layout.md5`` and
      GDS within one session                                    whose checksums are recorded; the release run's       ``make check-layout-sums`` (its fault
-                                                               rebuilt GDS must equal them (``make                   fails; r28's GDS equal them); the
-                                                               check-layout-sums``)                                  runs not yet made to a verdict
+                                                               rebuilt GDS must equal them (``make                   fails; r28's and r29's GDS equal
+                                                               check-layout-sums``)                                  them); run r29 (extra rules pass on
+                                                                                                                     both, 59 min each with 4 jobs)
 R19  Hold at the slow corner is left out of the fast  medium   Base 3.0's hold repair covers both corners at the     runs r27, r28 (the command's hold items at
      grade's targets                                           fast grade's period, and sign-off times hold at the   every mode and corner pass at both
                                                                slow and the fast corner in both grades               grades: functional +0.173 ns slow,

@@ -30,3 +30,4 @@ r25_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkou
 r26_timing_breakdown,"signoff --only slack,electrical,clocks,sdc,constrained,exceptions with vp8_me_150 and vp8_me_150_eco, and flow/timing_breakdown.tcl, on the r25 layouts of release 2.0 at 6.666 ns",timing breakdown of release 2.0 at the fast grade before any change,-0.367 / -0.431 (6.666 ns),-0.823 / -2.159,0.041 / 0.042,,,"7 / 10 setup endpoints fail, all in the split loop and the edge clamp's read row"
 r27_fast_grade_layouts,"dev build, six attempts of base 3.0 and the metal-only revision 3.0 at 6.666 ns (THREADS=8 and 4), signoff --only electrical,slack,power with all four configurations on the last",base 3.0 and revision 3.0 at both grades (no whole sign-off run),0.606 / 0.606 (6.666 ns); 1.212 / 1.212 (7.272 ns),0.0,0.014 / 0.014,,,"76.1 / 76.1 mW at 150 MHz, 69.8 / 69.8 mW at 137.5 MHz; clamped read row +1.16 ns"
 r28_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkout of 988a357 beside the locked limits, four configurations in one run, 2 h 20 min",release 3.0 first release run: 30 checks passed in each of vp8_me / vp8_me_eco / vp8_me_150 / vp8_me_150_eco; record failed in all four (release 2.0 rows); every own check passed,1.212 / 1.212 (7.272 ns); 0.606 / 0.606 (6.666 ns),0.0,0.014 / 0.014,0,"0 (main rules; extra rules not run to a verdict)","1,344,655 um2 cells; 69.8 / 69.8 mW at 137.5 MHz, 76.1 / 76.1 mW at 150 MHz; counted 78.5 / 78.5 mW (70.7%); revision 0 cells changed"
+r29_release,"make signoff THREADS=8 SIGNOFF_FLAGS=--release from a clean checkout of b25f5d4 beside the locked limits, four configurations in one run, 1 h 33 min; make drc-extra DRC_EXTRA_JOBS=4 THREADS=8 on the dev build (same checksums)",release 3.0: SIGNOFF PASS for vp8_me / vp8_me_eco / vp8_me_150 / vp8_me_150_eco (31 each); every own check of make signoff passed; extra DRC rules pass on both layouts,1.212 / 1.212 (7.272 ns); 0.606 / 0.606 (6.666 ns),0.0,0.014 / 0.014,0,"0 (main rules, release bars; extra rules 0 markers on both by make drc-extra, 59 min each)","1,344,655 um2 cells; 69.8 / 69.8 mW at 137.5 MHz, 76.1 / 76.1 mW at 150 MHz; counted 78.5 / 78.5 mW (70.7%); revision 0 cells changed"
